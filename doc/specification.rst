@@ -1,0 +1,566 @@
+.. ===========================================================================
+.. specification.rst : Irbid-CFE block specification and plan
+.. ===========================================================================
+
+=====================================
+Irbid-CFE channel-factorization engine
+=====================================
+
+1 Function
+==========
+
+Irbid-CFE factors the noise-regularized channel matrix of every subcarrier of
+one 100 MHz carrier. For each subcarrier it takes the 8x4 channel matrix H
+(eight receive antennas, four layers) from the channel estimator and returns to
+the detector the upper-triangular factor R with a real, positive diagonal, so
+that R^H R = H^H H + s2 I, where s2 is the noise variance of the subcarrier's
+resource-block pair. R is also the R factor of the QR factorization of H
+stacked over sqrt(s2) I. Each output record carries R, the reciprocals of its
+diagonal and the subcarrier's tag.
+
+Four identical slices (``cfe_slice``, instances ``u_slice0`` to ``u_slice3``,
+west to east) do the arithmetic. The top level (``cfe_top``) deals subcarriers
+to the slices in strict rotation, looks the noise variance up in its own SRAM,
+and gathers the records back into one stream in arrival order.
+
+The table below gives the two revisions.
+
+======================  =============  ==============  ==========
+Revision                Core clock     Period          Built by
+======================  =============  ==============  ==========
+Base                    983.04 MHz     1,017.25 ps     full flow
+Raised                  1,013.76 MHz   986.43 ps       timing ECO
+======================  =============  ==============  ==========
+
+A slice finishes one factorization every 80/C cycles, where C is the number of
+Gram MAC columns (``GRAM_COLUMNS``, 2 or 3). At C = 2 the four slices give
+4 x 983.04 / 40 = 98.3 million factorizations per second against the 92 million
+that per-symbol refactorization of a carrier needs.
+
+2 Clocks and resets
+===================
+
+The clocks and resets are listed below. Both clocks come from the SoC clock
+unit. ``axi_clk`` is ``clk`` divided by two there, and its rising edge
+coincides with every other rising edge of ``clk`` at the block's pins. The
+block contains no divider. Nothing is asynchronous: every path between the two
+clocks is timed as a synchronous path.
+
+============  =========  ==========================================================
+Port          Dir        Description
+============  =========  ==========================================================
+clk           in         core clock, 983.04 MHz (1,013.76 MHz raised)
+axi_clk       in         AXI4-Lite clock, clk / 2, rising edges aligned with clk
+rst_n         in         core reset, synchronous to clk, active low
+axi_rst_n     in         AXI4-Lite reset, synchronous to axi_clk, active low
+============  =========  ==========================================================
+
+The modes are ``func`` and ``shift``. In the shift mode both clock ports run at
+100 MHz in phase and ``scan_en`` is 1.
+
+2.1 Core reset (rst_n)
+----------------------
+
+``rst_n`` alone clears the slices, the input port, distributor, drain, output
+FIFO pointers and the error flags and counters. It keeps the noise RAM
+contents. While the logic behind a port is in reset the port accepts no
+transfer: ``est_ready`` is low, ``det_valid`` is low, and the AXI4-Lite slave
+accepts no transfer.
+
+Assertion proceeds from the ports inward:
+
+1. ``est_ready`` and ``det_valid`` are flops that take ``rst_n`` on the first
+   clk edge that samples it low, and are low after that edge. A beat that
+   completes its handshake on that edge is accepted into the skid buffer and
+   cleared by the reset that follows.
+2. The AXI4-Lite ready flops take ``rst_n`` on the first axi_clk edge that
+   samples it low.
+3. The core logic of the top level takes a copy of ``rst_n`` registered at the
+   next axi_clk edge and then passed down a clk reset pipeline. The slices take
+   the end of that pipeline through their own reset register.
+
+Release proceeds from the inside out: the slices leave reset first, then the
+top level's logic, and the ready signals rise last. The exact edge of each step
+is given in the interface description, section "Reset timing".
+
+The minimum low time of ``rst_n`` is 16 clk cycles. It covers the axi_clk
+alignment (up to 2 cycles), the reset pipeline to the slices and the slices'
+own reset register, with margin. An AXI4-Lite access that was accepted before
+the slave closed completes normally: its noise RAM access is issued at most two
+clk cycles after acceptance, before the core reset reaches the noise RAM port.
+
+2.2 AXI4-Lite reset (axi_rst_n)
+-------------------------------
+
+``axi_rst_n`` reaches only axi_clk flops. It clears the AXI4-Lite slave, whose
+ready outputs go low on the first axi_clk edge that samples it low. The core
+keeps running and the noise RAM keeps its contents. An access whose request has
+already been handed to the clk domain completes in the noise RAM (a write
+lands), and its response is discarded. The minimum low time of ``axi_rst_n`` is
+2 axi_clk cycles.
+
+3 Ports of the top level
+========================
+
+The top-level ports are listed below. ``N`` is the number of scan chains of
+the top level (section 10).
+
+======================  =====  ========  ==================================================
+Port                    Dir    Clock     Description
+======================  =====  ========  ==================================================
+est_valid               in     clk       estimator beat valid
+est_ready               out    clk       estimator beat ready (flop output)
+est_data[255:0]         in     clk       one column of H (section 4.1)
+est_tag[15:0]           in     clk       subcarrier tag (section 4.2)
+det_valid               out    clk       detector record valid (flop output)
+det_ready               in     clk       detector ready (goes only to flops)
+det_data[351:0]         out    clk       output record (section 6)
+s_axi_awaddr[11:0]      in     axi_clk   write address
+s_axi_awvalid           in     axi_clk
+s_axi_awready           out    axi_clk
+s_axi_wdata[31:0]       in     axi_clk
+s_axi_wstrb[3:0]        in     axi_clk
+s_axi_wvalid            in     axi_clk
+s_axi_wready            out    axi_clk
+s_axi_bresp[1:0]        out    axi_clk   OKAY (00) or SLVERR (10)
+s_axi_bvalid            out    axi_clk
+s_axi_bready            in     axi_clk
+s_axi_araddr[11:0]      in     axi_clk   read address
+s_axi_arvalid           in     axi_clk
+s_axi_arready           out    axi_clk
+s_axi_rdata[31:0]       out    axi_clk
+s_axi_rresp[1:0]        out    axi_clk   OKAY (00) or SLVERR (10)
+s_axi_rvalid            out    axi_clk
+s_axi_rready            in     axi_clk
+scan_en                 in     --        scan shift enable
+scan_in[N-1:0]          in     --        scan chain inputs
+scan_out[N-1:0]         out    --        scan chain outputs
+======================  =====  ========  ==================================================
+
+The estimator and detector ports are flops on both sides, so no port path has
+logic outside a flop. Both links are plain valid/ready streams: a transfer
+takes place on a rising clk edge where valid and ready are both high. A source
+holds valid and its data until the transfer.
+
+4 Estimator link
+================
+
+4.1 Beat format
+---------------
+
+Each subcarrier arrives as four beats, one column j = 0 to 3 of H (one layer)
+per beat, in order. A beat holds the eight antennas a = 0 to 7 of that column,
+each a complex value of two 16-bit two's complement integers.
+
+===================================  ===================================
+Field                                Bits
+===================================  ===================================
+antenna a, in-phase (I)              est_data[32a+15 : 32a]
+antenna a, quadrature (Q)            est_data[32a+31 : 32a+16]
+===================================  ===================================
+
+4.2 Tag
+-------
+
+The tag identifies a subcarrier. All four beats of a subcarrier carry the same
+tag, and two consecutive subcarriers always carry different tags (a rule of the
+link). ``est_tag[15:8]`` is the resource-block pair of the subcarrier (0 to
+255) and is the noise RAM address. ``est_tag[7:0]`` is free for the estimator
+(subcarrier within the pair and symbol sequence). The block compares all 16
+bits for framing and copies the tag into the record.
+
+4.3 Framing
+-----------
+
+The distributor frames the stream on the tag, not on a beat count:
+
+* A beat whose tag differs from the subcarrier being assembled starts a new
+  subcarrier as its beat 0. The partial subcarrier, if any, is cancelled, the
+  CANCEL flag is set and CANCEL_COUNT is incremented.
+* The fourth beat of a subcarrier commits it. Only a committed subcarrier is
+  factored.
+* A beat that carries the tag of the subcarrier just committed is dropped, the
+  DROP flag is set and DROP_COUNT is incremented.
+* A beat lost inside a subcarrier therefore cancels that subcarrier at the next
+  tag change. A beat duplicated inside a subcarrier is taken as the next beat,
+  so that one subcarrier's record is wrong, and framing recovers at the next
+  tag change. The tag carries no beat index, so the block cannot detect this
+  case.
+* After a core reset the distributor starts with no subcarrier in assembly, so
+  the leftover beats of an interrupted subcarrier start a new one, which is
+  cancelled at the next tag change.
+
+The distributor deals each subcarrier to the next slice in the rotation 0, 1,
+2, 3, 0, ... and waits for that slice when it is busy rather than skip it. The
+rotation advances only when a subcarrier commits. A cancelled subcarrier's
+successor starts again in the same slice and overwrites the partial entry.
+
+5 Slice interface
+=================
+
+Every signal between the top level and a slice runs from a flop to a flop with
+only wire and repeaters between them. Flow control uses credits, so no ready
+signal crosses the boundary within one cycle.
+
+========================  =====  ===============================================================
+Slice port                Dir    Description
+========================  =====  ===============================================================
+clk                       in     core clock
+rst_n                     in     slice reset, active low, from the top's reset pipeline
+col_valid                 in     a beat for this slice in this cycle
+col_first                 in     the beat is beat 0 of a subcarrier
+col_data[255:0]           in     the beat, as est_data
+col_tag[15:0]             in     the subcarrier's tag
+col_noise[31:0]           in     s2 of the subcarrier; valid with beat 3
+col_credit                out    one-cycle pulse: one input entry has been freed
+fac_ready                 in     one-cycle pulse: request for the next record
+fac_valid                 out    a factor word in this cycle
+fac_data[63:0]            out    the factor word
+scan_en                   in     scan shift enable
+scan_in[7:0]              in     scan chain inputs of the slice
+scan_out[7:0]             out    scan chain outputs of the slice
+========================  =====  ===============================================================
+
+5.1 Column beats and credits
+----------------------------
+
+A slice holds 32 input entries, one subcarrier each, across its four input
+banks. After reset the top level holds 32 credits for each slice. It spends
+one when a subcarrier commits into that slice (its beat 3 is sent), and gains
+one for each ``col_credit`` pulse. The top level sends beat 0 of a subcarrier
+to a slice only while it holds at least one credit for it. Beats 0 to 3 of one
+subcarrier may arrive in consecutive cycles. A ``col_first`` beat that arrives
+before beat 3 of the partial subcarrier restarts that same entry.
+
+5.2 Factor records
+------------------
+
+The top level requests records from each slice with ``fac_ready`` pulses, at
+most one request outstanding for each slice. A slice answers a request with
+the six words of its oldest undelivered record, word 0 first, each marked by
+``fac_valid``. The words need not be in consecutive cycles. The slice holds a
+request until a record is ready. Word w carries record bits [64w+63 : 64w];
+word 5 carries bits [351:320] in its low half and zero in its high half.
+
+6 Output record
+===============
+
+The detector link carries one 352-bit record per subcarrier, in the order in
+which the subcarriers committed. The fields below are two's complement unless
+stated otherwise. A complex entry holds I in its low half and Q in its high
+half.
+
+=================  =============  =========================================================
+Bits               Field          Meaning
+=================  =============  =========================================================
+[15:0]             r00            R(0,0), real, never negative
+[31:16]            r11            R(1,1)
+[47:32]            r22            R(2,2)
+[63:48]            r33            R(3,3)
+[95:64]            r01            R(0,1), complex, I [79:64], Q [95:80]
+[127:96]           r02            R(0,2)
+[159:128]          r03            R(0,3)
+[191:160]          r12            R(1,2)
+[223:192]          r13            R(1,3)
+[255:224]          r23            R(2,3)
+[271:256]          inv0           1 / R(0,0), unsigned floating point (section 7.6)
+[287:272]          inv1           1 / R(1,1)
+[303:288]          inv2           1 / R(2,2)
+[319:304]          inv3           1 / R(3,3)
+[335:320]          tag            the subcarrier's tag
+[347:336]          exponent       scale exponent e, 12-bit two's complement (-10 to 8)
+[351:348]          clamp          bit k set: pivot k was not positive and was clamped
+=================  =============  =========================================================
+
+The true value of an R entry, in units of the input LSB, is the field value
+times 2^(e-5). The true value of 1/R(k,k) is the inv field's value (section
+7.6) times 2^(-10-e).
+
+7 Arithmetic
+============
+
+Every number format, rounding and saturation is fixed below. The reference
+model (``model/``) implements exactly this arithmetic and is bit-exact with the
+RTL.
+
+Two helper operations are used throughout:
+
+* ``rshr(x, n)``: round half up, ``floor(x / 2^n + 1/2)``, computed as
+  ``(x + 2^(n-1)) >>> n`` for n >= 1.
+* ``sat(x, w)``: saturation to the w-bit two's complement range
+  [-2^(w-1), 2^(w-1) - 1].
+
+7.1 Gram matrix
+---------------
+
+For each pair i <= j of layers the slice forms
+
+    G(i,j) = sum over a of conj(H(a,i)) H(a,j),  plus s2 when i = j
+
+with exact integer arithmetic: Re = sum(Ia_i Ia_j + Qa_i Qa_j), Im = sum(Ia_i
+Qa_j - Qa_i Ia_j). The diagonal is real and at most 2^34 + 2^32 - 1, so the
+entries are held in 36-bit two's complement. s2 is an unsigned 32-bit integer
+in the same unit (input LSB squared).
+
+7.2 Block scaling
+-----------------
+
+Let D be the largest diagonal entry and n the number of bits of D (n = 0 for
+D = 0). The scale exponent is
+
+    e = ceil((n - 20) / 2), which lies between -10 and 8.
+
+Every real value x of G becomes x' = x >>> 2e (arithmetic shift, rounding
+toward minus infinity) for e >= 0, and x' = x << (-2e) for e < 0. All x' are
+then below 2^20 in magnitude and are held as 22-bit two's complement working
+values. The imaginary part of a diagonal entry is zero and is not stored.
+
+7.3 Factorization
+-----------------
+
+With G' the scaled matrix, the slice computes R' with R'^H R' = G' 2^20, that
+is R' = 2^10 R(G'), by the column-oriented Cholesky recursion. For k = 0 to 3:
+
+1. Pivot d = G'(k,k). If d <= 0, d is replaced by 1 and clamp bit k is set.
+2. Inverse square root of d (section 7.4): mantissa y and shift s.
+3. R'(k,k) = sat(rshr(d y, 16 - s), 22).
+4. For j > k: R'(k,j) = sat(rshr(G'(k,j) y, 16 - s), 22), on I and Q apart.
+5. For k < i <= j: G'(i,j) = sat(G'(i,j) - rshr(conj(R'(k,i)) R'(k,j), 20), 22),
+   on I and Q apart. For i = j only the real part is formed, and the product is
+   the squared magnitude of R'(k,i).
+
+The step order of section 8 is part of the arithmetic: it fixes which
+intermediate values each step reads.
+
+7.4 Inverse square root
+-----------------------
+
+For a pivot 1 <= d < 2^20:
+
+1. Normalize: s is the largest integer in 0 to 9 such that m = d << 2s is
+   below 2^20. Then 2^18 <= m < 2^20.
+2. Index i = m[19:12] (64 to 255) and fraction f = m[11:0].
+3. Table: seed(i) = round(2^16 / sqrt(i / 256)) for i = 64 to 256, rounded
+   half up, and slope(i) = seed(i) - seed(i+1) for i = 64 to 255.
+4. y = seed(i) - rshr(slope(i) f, 12), an 18-bit unsigned value in
+   (2^16, 2^17].
+
+Then 2^10 / sqrt(d) = y 2^(s-16) to within the table's error. The table is
+generated by ``model/gen_isr_table.py``, which writes both the model's table
+and the RTL's ROM.
+
+7.5 R fields
+------------
+
+Each R' value is rounded to 16 bits as sat(rshr(R', 5), 16). The diagonal
+fields are never negative.
+
+7.6 Reciprocal diagonal fields
+------------------------------
+
+inv_k holds s in bits [15:12] and the mantissa q = min(rshr(y, 5), 4095) in
+bits [11:0]. Its value is q 2^(s-11). With the scale of section 6, 1/R(k,k) in
+input units is q 2^(s - 11) 2^(-10-e) = q 2^(s - 21 - e).
+
+8 Slice architecture
+====================
+
+A slice is a pipeline of five units.
+
+========================  ===================================================================
+Unit                      Function
+========================  ===================================================================
+Column landing            Writes beat j into input bank j (fakeregfile_128x64) as four words,
+                          antennas 2w and 2w+1 in word w, at entry address 4e + w. Holds the
+                          tag and s2 of each entry in a 32-entry side table.
+Gram MAC array            C complex multiply-accumulate lanes forming the ten entries of G,
+                          then block scaling (section 7.2).
+Cholesky engine           Ten slots of working registers visited in rotation, the
+                          inverse-square-root unit and the complex scale-and-update unit.
+Factor banks              Two fakeram7_128x64 holding finished records, six words each.
+Factor port               Answers the top level's requests (section 5.2).
+========================  ===================================================================
+
+8.1 Column landing
+------------------
+
+A beat arriving at bank j is written word 0 first, one word a cycle, from a
+holding register. A beat that arrives while its bank is still writing an
+earlier beat of a cancelled subcarrier restarts the bank's sequence. An entry
+becomes visible to the Gram array once all sixteen words of its subcarrier are
+written. The Gram array reads only committed entries, and the landing never
+writes a committed entry that has not been released, so an input bank write
+and a Gram read never meet on one address.
+
+8.2 Gram MAC array
+------------------
+
+At C = 2 one cycle reads word w of banks i and j and forms the two products of
+antennas 2w and 2w+1 for entry (i,j): 40 cycles per subcarrier. The diagonal
+entries are formed first, so the scale exponent is known before the
+off-diagonal entries complete. At C = 3 the schedule takes 27 cycles and holds
+operand words across cycles. An entry is released (``col_credit``) once its
+last word has been read. The Gram array starts a subcarrier only when a record
+place is reserved in the factor banks, so a started factorization can always
+be written out.
+
+8.3 Cholesky engine
+-------------------
+
+Ten slots hold one subcarrier each. The engine visits slot t mod 10 in cycle
+t. In its cycle a slot either loads a new scaled matrix, issues its next
+instruction, or hands its finished record to the factor banks. Every
+instruction passes the same ten pipeline stages at the same offsets, so no two
+instructions ever meet on a unit, every slot has the same latency, and records
+leave in load order.
+
+=====  ====================================================================  ======
+Stage  Work                                                                  Cycles
+=====  ====================================================================  ======
+1      Operand select from the slot, leading-zero normalization of d          1
+2      Table lookup of seed and slope                                        1
+3-4    Interpolation multiply                                                2
+5      Add, giving y and s                                                   1
+6-7    Scale of the next entry (three real multipliers)                      2
+8-9    Product or squared magnitude (four real multipliers)                  2
+10     Subtract from the target entry and write to the slot                  1
+=====  ====================================================================  ======
+
+The program below is fixed. An instruction that needs no inverse square root
+passes those stages unchanged and uses the row's stored y and s.
+
+======  ============================  =====================  ===========================
+Step    Inverse square root, scale    Product                Update
+======  ============================  =====================  ===========================
+1       ISR(G00): R00, R01            conj(R01) R01          G11
+2       scale R02                     conj(R01) R02          G12
+3       scale R03                     conj(R01) R03          G13
+4       --                            conj(R02) R02          G22
+5       --                            conj(R02) R03          G23
+6       --                            conj(R03) R03          G33
+7       ISR(G11): R11, R12            conj(R12) R12          G22
+8       scale R13                     conj(R12) R13          G23
+9       --                            conj(R13) R13          G33
+10      ISR(G22): R22, R23            conj(R23) R23          G33
+11      ISR(G33): R33                 --                     --
+======  ============================  =====================  ===========================
+
+The column step (a diagonal through the inverse square root, scaling of the
+next entry, subtraction of its square from the next pivot and write-back) takes
+exactly ten cycles, which is the budget set by the ten-slot interleave.
+
+8.4 Factor banks
+----------------
+
+The two banks form one buffer of 42 records: record r goes to bank r mod 2 at
+words 6 (r div 2 mod 21) to that plus 5. A bank has one port. Where a record
+write from the engine and a read for the factor port meet on one bank in one
+cycle, the write goes first and the read is issued in the next free cycle.
+
+9 Top level
+===========
+
+=====================  ======================================================================
+Unit                   Function
+=====================  ======================================================================
+Input port             Two-entry skid buffer on est_*. est_ready is a flop output.
+Distributor            Frames subcarriers on the tag (section 4.3), deals them to the slices,
+                       looks up s2 and tracks credits.
+Noise RAM              fakeram7_256x32 holding s2 for each resource-block pair.
+Drain                  Requests records from the slices in the same rotation and writes word
+                       w of record n into output bank w at address n mod 64.
+Output FIFO            Six fakeregfile_64x64 read in parallel: 64 records.
+Output port            Two-entry skid buffer of 352 bits driving det_*.
+AXI4-Lite slave        On axi_clk: noise RAM window, flags and counters.
+=====================  ======================================================================
+
+9.1 Noise RAM port
+------------------
+
+The noise RAM has one port, shared by the distributor's lookups and AXI4-Lite
+accesses. Where both request the port in one cycle, the AXI4-Lite access goes
+first and the lookup is issued in the next cycle. A lookup of the same address
+as an AXI4-Lite write in the same cycle therefore reads the new value. AXI4-Lite
+accesses are at least four clk cycles apart, so a lookup waits at most one
+cycle.
+
+9.2 Flags and counters
+----------------------
+
+Every flag and counter lives in the clk domain, so single-cycle events on
+either clk phase and events in adjacent cycles are all counted. The AXI4-Lite
+slave reads them through a clk-domain snapshot that is stable across the axi_clk
+edge that samples it. A clear from the AXI4-Lite side is passed as a registered
+request, and acts exactly once.
+
+10 Scan
+=======
+
+Flops are replaced by scan flops after the floorplan and stitched by location
+after a first global placement. No chain holds more than 1,000 flops or mixes
+clk and axi_clk flops, and clock gates take ``scan_en`` on their test enable.
+A slice has 8 chains (``scan_in[7:0]``). The top level has N = 40 chains:
+chains 8i to 8i+7 pass straight through to slice i, chains 32 to 38 hold the
+top's own clk flops and chain 39 its axi_clk flops. In the RTL the scan outputs
+are driven low; the layout drives them.
+
+11 Memories
+===========
+
+All 31 macros are the kit's fake SRAMs. Their views are typical only, so timing
+derates them by 10%, and every timing and power figure that rests on them is an
+estimate. The project writes its own simulation model of each (``sram/``).
+
+=======================  ==============  =====  ===============  ==================
+Macro                    Size (um)       Count  Ports            Use
+=======================  ==============  =====  ===============  ==================
+fakeregfile_128x64       8.36 x 33.6     16     1R1W, bit mask   input banks
+fakeram7_128x64          16.72 x 21.6    8      one port         factor banks
+fakeregfile_64x64        8.36 x 28.0     6      1R1W, bit mask   output FIFO
+fakeram7_256x32          8.36 x 42.0     1      one port         noise RAM
+=======================  ==============  =====  ===============  ==================
+
+The behaviour of the models is given below. All pins are active high and are
+sampled on the rising clock edge.
+
+* fakeram7_*: when ``ce_in`` and ``we_in`` are high, ``wd_in`` is written to
+  ``addr_in``; when ``ce_in`` is high and ``we_in`` low, ``rd_out`` takes the
+  word at ``addr_in``. ``rd_out`` holds its value otherwise.
+* fakeregfile_*: when ``wen_in`` is high, the bits of ``wdata_in`` whose
+  ``wmask_in`` bit is 1 are written to ``waddr_in`` on ``wclk``; when
+  ``ren_in`` is high, ``rdata_out`` takes the word at ``raddr_in`` on
+  ``rclk``. A read of the address being written in the same cycle returns the
+  old word; the design never does this.
+
+The design reaches each macro through a wrapper (``cfe_ram_*``,
+``cfe_regfile_*``), so a change of memory touches one file.
+
+12 AXI4-Lite registers
+======================
+
+The register map is below. Addresses are byte addresses; every register is 32
+bits wide.
+
+===============  ==============  ======  ==============================================================
+Address          Name            Access  Description
+===============  ==============  ======  ==============================================================
+0x000 - 0x3FC    NOISE[p]        RW      s2 of resource-block pair p = addr[9:2], unsigned
+0x400            STATUS          RW1C    bit 0 CANCEL, bit 1 DROP, bit 2 CLAMP; other bits read 0
+0x404            CANCEL_COUNT    RC      partial subcarriers cancelled (write: clear)
+0x408            DROP_COUNT      RC      beats dropped as repeats of a committed tag (write: clear)
+0x40C            RECORD_COUNT    RC      records sent on the detector link (write: clear)
+0x410            CLAMP_COUNT     RC      records with at least one clamp bit (write: clear)
+===============  ==============  ======  ==============================================================
+
+Counters are 32 bits and wrap. A write to NOISE with ``s_axi_wstrb`` other
+than 4'b1111 is not performed and is answered SLVERR, because the noise RAM has
+no byte mask. An access to any other address is answered SLVERR, a read
+returns zero, and a write has no effect. A write to a counter clears it; where
+the clear and an event meet in one cycle, the counter reads 0 afterwards and
+the event is lost. A W1C write to STATUS and a flag event in the same cycle
+leave the flag set.
+
+The slave handles one access at a time. It accepts a write when
+``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, with ``awready`` and
+``wready`` high together. Where a write and a read are both presented in one
+cycle, the write is taken first.
