@@ -564,3 +564,97 @@ The slave handles one access at a time. It accepts a write when
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, with ``awready`` and
 ``wready`` high together. Where a write and a read are both presented in one
 cycle, the write is taken first.
+
+13 Timing
+=========
+
+Setup is signed off at the SS corner (0.63 V, 100 C) and hold at the SS and FF
+corners, with 5% on-chip variation on cells and nets, 10% on the SRAM macros
+(whose views are typical only), and a clock uncertainty of 30 ps for setup and
+8 ps for hold. The port budgets are external delays, given as shares of the
+port's clock period and counted from the mean clock arrival at the port
+registers. They are listed below.
+
+===============================  ======  ==========  ===========  ============
+Ports                            Share   Clock       Base (ps)    Raised (ps)
+===============================  ======  ==========  ===========  ============
+est_data, est_tag, est_valid in  40%     clk         407          395
+est_ready out                    45%     clk         458          444
+det_data, det_valid out          45%     clk         458          444
+det_ready in                     50%     clk         509          493
+s_axi_* in and out               50%     axi_clk     1,017        986
+rst_n in                         50%     clk         509          493
+axi_rst_n in                     50%     axi_clk     1,017        986
+every port, shift mode (10 ns)   40%     both        4,000        4,000
+===============================  ======  ==========  ===========  ============
+
+clk and axi_clk reach the block on separate pins. The integration notes bound
+the skew between them at the pins to 10 ps, and the constraints add those
+10 ps to the setup and hold uncertainty of every path between the two clocks.
+
+Paths between the top level and a slice run from a flop to a flop. A slice's
+ports are budgeted at 60% of the period outside the slice and 40% inside, and
+the flat timing run over both levels is the judge. LVT is the base threshold,
+and SLVT is limited to 35% of the cells of each level.
+
+The raised revision takes 31 ps from every path after the base database is
+frozen, and its ECO may change at most 4% of a level's cells. The RTL is
+therefore pipelined for the raised period (986.43 ps). The slice must meet
+986.43 ps after placement and timing repair before the RTL is frozen, or the
+eight-cycle form of the diagonal loop (the squared magnitude formed beside the
+inverse square root) is adopted.
+
+14 Floorplan
+============
+
+The die is a rectangle near 2.2:1. The first estimate below follows from about
+4,500 scan flops of 0.36 um2 and 25,500 other cells of about 0.11 um2 a slice,
+plus its macros, at 53% utilization. The outline is fixed at RTL freeze from
+measured areas.
+
+================  ==================================  ========================================================
+Region            Size (um)                           Contents
+================  ==================================  ========================================================
+Die               about 395 x 180
+North margin      full width, about 6 high            east-west top routing (scan_en, rst_n)
+Slice row         four slices of about 86 x 138       u_slice0 to u_slice3 west to east, channels of 10
+South strip       full width, about 36 high           input port and distributor (west), drain, output banks
+                                                      and output port (east)
+West column       about 16 wide                       AXI4-Lite slave and noise RAM near the north edge
+================  ==================================  ========================================================
+
+The width is 16 + 4 x 86 + 3 x 10 = 390 um plus the edge clearance, and the
+height 6 + 138 + 36 = 180 um, so the aspect ratio is 2.19.
+
+The estimator pins take the west half of the south edge and the detector pins
+the east half. The estimator pins run antenna-major with I and Q bits
+interleaved (I bit 0, Q bit 0, I bit 1 and so on), antenna 0 at the west end.
+The detector pins follow the record's field order with each complex entry's I
+and Q bits interleaved. The AXI4-Lite pins, axi_clk and axi_rst_n lie on the
+north edge above the west column, clk and rst_n near the middle of the north
+edge, and the scan pins on the north edge above the slices they serve.
+
+Each slice takes col_*, fac_*, clk and rst_n on its south edge and its scan
+ports on its north edge. Inside a slice the input banks sit in the south-west,
+the factor banks in the south-east and the Gram array between them, with the
+Cholesky slots and units in the north half. Every macro has its pins on one
+vertical edge on M4 and is placed with that edge toward its logic.
+
+Slices route on M1 to M6 and keep their supply straps at M6 or below. The top
+level routes signals up to M7 and crosses the slices on M7 only. M7 runs north
+to south, so no top net crosses a slice east to west: the north margin and the
+south strip carry every east-west top net.
+
+The top level's clock tree runs from clk down the channel between u_slice1 and
+u_slice2 into the south strip and balances the slices' insertion delay against
+the top's own flops.
+
+15 Power grid
+=============
+
+The 3% static drop allowed per rail is shared out between the levels, because
+their drops add: 1.0% in each slice and 2.0% at the top. The grid is frozen for
+the raised revision while power rises by about 3%, so the base closes at 0.95%
+in a slice and 1.90% at the top at most. Every SRAM counts as 4 mW. The top's
+grid joins the slices' M6 straps from M7 and is fed at points no more than
+50 um apart, at the pitch of the SoC grid above it, never over whole straps.

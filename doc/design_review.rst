@@ -1,0 +1,166 @@
+.. ===========================================================================
+.. design_review.rst : plan review findings and their cover
+.. ===========================================================================
+
+=====================
+Plan review findings
+=====================
+
+The plan was reviewed before design work by reading it against the
+requirements. Each finding below was worked as a concrete case through the
+plan, and the plan was changed where the table says so. The last column names
+the testbench run, assertion or flow run that covers the finding. Runs are
+named as in ``tb/README.rst`` and records as in ``runs/``.
+
+1 First review
+==============
+
+The table below lists the findings of the first review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Beats A0 and A1 are taken, rst_n is asserted and the estimator still
+       holds A2. With framing by count, A2, A3, B0 and B1 become one record
+       under A's tag and every later record is shifted by two beats.
+     - high
+     - Framing on the tag (specification section 4.3). A changed tag starts a
+       new subcarrier and cancels the partial one in its slice, and the fourth
+       beat commits.
+     - bench run ``test=resets``: rst_n at beat offsets 0 to 3, and run
+       ``test=framing``: a dropped and a duplicated beat, each later record
+       checked against the model.
+   * - R2
+     - est_ready is a flop and is still high on the first edge that samples
+       rst_n low, so a beat is accepted on the edge that clears the skid
+       buffer. The AXI4-Lite readies stay high for one or two clk cycles of
+       rst_n, and on release the top leaves reset before the slices.
+     - high
+     - The ready flops take the reset on the first sampling edge. The logic
+       behind them takes a copy at the next axi_clk edge and then the reset
+       pipeline. On release the slices leave reset first and the readies rise
+       last (specification section 2.1, interface description "Reset
+       timing").
+     - bench run ``test=reset_phase``: rst_n asserted and released on both
+       clk phases with every valid held high.
+   * - R3
+     - The ten-stage loop loses 308 ps at 986.43 ps. With under 31 ps of
+       slack at the base period, the raise needs more changed cells than the
+       4% allowance, and the eight-cycle loop is an RTL change that the freeze
+       forbids.
+     - high
+     - The RTL is pipelined for the raised period, and the slice is placed at
+       986.43 ps before freeze. The eight-cycle loop is adopted before freeze
+       if the ten-cycle one misses.
+     - flow run of the slice placed at 986.43 ps (``runs/``).
+   * - R4
+     - A clk-rate event pulse launched on an even clk edge is high only until
+       the next clk edge, so axi_clk never samples it. A counter on axi_clk
+       reads 32 after a burst of 64 records.
+     - medium
+     - Every flag and counter lives in the clk domain. The AXI4-Lite slave
+       reads a snapshot and clears through a registered request that acts
+       once (specification section 9.2).
+     - bench run ``test=counters``: single events on both clk phases, events
+       in adjacent cycles and a 64-record burst, with exact counts.
+   * - R5
+     - The plan budgeted axi_rst_n against clk at 509 ps. It belongs to
+       axi_clk, and a clk flop sampling it would be hidden.
+     - medium
+     - axi_rst_n is constrained against axi_clk (1,017 and 986 ps) and
+       reaches only axi_clk flops.
+     - early sign-off run of the top, whose sdc check holds each port to its
+       clock's budget (CI).
+   * - R6
+     - A slice closed at 0.99% static drop reaches about 1.01% at the raised
+       workload's power on the frozen grid, over its 1.0% share.
+     - medium
+     - The base closes at 0.95% in a slice and 1.90% at the top at most, and
+       the drop is also checked at the raised period's activity before
+       freeze.
+     - full sign-off runs of both levels at both periods (not yet run).
+   * - R7
+     - About 4,500 scan flops and 25,500 other cells fill 61% of the first
+       80 x 128 um slice.
+     - medium
+     - The slice is planned at about 86 x 138 um and the die at about
+       395 x 180 um, and the outline is fixed at freeze from measured areas.
+     - first synthesis and floorplan, cell areas per unit (``runs/``).
+   * - R8
+     - A scale issued four cycles after a diagonal step would meet it on a
+       shared multiplier, slip a round, and let a later subcarrier finish
+       first.
+     - medium
+     - Every instruction passes the same ten stages at the same offsets, and
+       the multipliers are dedicated to their stages.
+     - RTL assertion in the Cholesky engine that no two instructions occupy
+       one stage, and bench run ``test=workload`` checking record order.
+   * - R9
+     - With one read a bank a cycle and two antennas a word, C = 3 reaches 27
+       cycles only by holding operand words, about 512 flops that the size
+       estimate left out.
+     - medium
+     - A third column is estimated at about 3,000 cells. C is set by the cell
+       count within 2 to 3.
+     - first synthesis at C = 2 and C = 3 (``runs/``), and bench run
+       ``test=workload`` printing the throughput.
+   * - R10
+     - Slices use M1 to M6 and the top's M7 runs north to south, so scan_en
+       to four slices, and axi_clk and axi_rst_n from a north-middle pin to
+       the west column, had no path east to west.
+     - medium
+     - A north margin of about 6 um carries the east-west top nets, and
+       axi_clk and axi_rst_n have their pins above the west column.
+     - global route of the top with no overflow in the north margin (not yet
+       run).
+
+2 Second review
+===============
+
+The cases below came from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - B loses a beat and is cancelled, and C starts in the next slice while
+       the drain still waits at B's slice. The output becomes A, F, C, D, E
+       or stalls, where A, C, D, E, F is right.
+     - high
+     - The rotation advances only when a subcarrier commits. A cancelled
+       subcarrier's successor restarts in the same slice and overwrites the
+       partial entry (specification section 4.3).
+     - bench run ``test=framing``: a lost beat in mid-stream, record order
+       against the model.
+   * - S2
+     - clk and axi_clk reach the block on separate pins. An axi_clk to clk
+       path signed off at zero hold slack fails by 12 ps if the SoC delivers
+       axi_clk 20 ps early, and the block's timing view does not contain the
+       path.
+     - medium
+     - The integration notes bound the skew between the two clock pins, and
+       the constraints add that bound to the setup and hold uncertainty of
+       every path between clk and axi_clk.
+     - sdc of the top (constraints), and the integration notes.
+   * - S3
+     - The pre-freeze check lets the slice come within 5% of 986.43 ps, so a
+       ten-cycle loop at 1,030 ps passes, although it misses even the base
+       period and leaves the raise to an ECO that cannot recover it.
+     - medium
+     - The slice must meet 986.43 ps after placement and timing repair, or
+       the eight-cycle loop is adopted. Before the base database is frozen,
+       its misses at 986.43 ps are checked against the 4% allowance.
+     - flow run of the slice placed at 986.43 ps (``runs/``).
