@@ -1,0 +1,28 @@
+// ============================================================================
+// cfe_regfile_128x64.sv : wrapper of the 128x64 1R1W register file
+// ============================================================================
+
+module cfe_regfile_128x64 (
+  input  logic        clk,
+  input  logic        wr_en,
+  input  logic [6:0]  wr_addr,
+  input  logic [63:0] wr_mask,
+  input  logic [63:0] wr_data,
+  input  logic        rd_en,
+  input  logic [6:0]  rd_addr,
+  output logic [63:0] rd_data
+);
+
+  fakeregfile_128x64 u_macro (
+    .rdata_out (rd_data),
+    .wdata_in  (wr_data),
+    .raddr_in  (rd_addr),
+    .waddr_in  (wr_addr),
+    .wmask_in  (wr_mask),
+    .wen_in    (wr_en),
+    .ren_in    (rd_en),
+    .wclk      (clk),
+    .rclk      (clk)
+  );
+
+endmodule

@@ -1,0 +1,29 @@
+// ============================================================================
+// fakeram7_128x64.sv : simulation model of the 128x64 single-port RAM
+// ============================================================================
+
+module fakeram7_128x64 (
+  output logic [63:0] rd_out,
+  input  logic [63:0] wd_in,
+  input  logic [6:0]  addr_in,
+  input  logic        we_in,
+  input  logic        ce_in,
+  input  logic        clk
+);
+
+  logic [63:0] memory [0:127];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+  // Read data hold their value unless a read is issued
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
