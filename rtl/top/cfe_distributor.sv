@@ -178,13 +178,11 @@ module cfe_distributor #(
     end
   end
 
-  // Loaded only with a taken beat, so the copies and the slices behind them
-  // do not toggle on idle cycles.
+  // The head of the input buffer changes only with a new beat, so these and
+  // the copies behind them need no enable.
   always_ff @(posedge clk) begin
-    if (take) begin
-      stage_data_q <= beat_data;
-      stage_tag_q  <= beat_tag;
-    end
+    stage_data_q <= beat_data;
+    stage_tag_q  <= beat_tag;
   end
 
   // ---------------------------------------------------------------------------

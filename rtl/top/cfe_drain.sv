@@ -30,6 +30,7 @@ module cfe_drain #(
   logic [ADDRESS_BITS-1:0] reserve_address_q;
   logic [COUNT_BITS-1:0]   reserved_q;
   logic                    request;
+  logic                    place_freed_q;
   logic [SLICES-1:0]       fac_ready_q;
   logic [SLICES-1:0]       outstanding_q;
   logic [ADDRESS_BITS-1:0] place_q [SLICES];
@@ -63,11 +64,14 @@ module cfe_drain #(
     end
   end
 
+  // A freed place is returned one edge late, which only delays a request
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      reserved_q <= '0;
+      place_freed_q <= 1'b0;
+      reserved_q    <= '0;
     end else begin
-      reserved_q <= reserved_q + COUNT_BITS'(request) - COUNT_BITS'(place_freed);
+      place_freed_q <= place_freed;
+      reserved_q    <= reserved_q + COUNT_BITS'(request) - COUNT_BITS'(place_freed_q);
     end
   end
 

@@ -21,6 +21,7 @@ module cfe_input_port (
 
   logic [255:0] entry_data_q [2];
   logic [15:0]  entry_tag_q  [2];
+  logic [15:0]  head_tag_q;
   logic         write_index_q;
   logic         read_index_q;
   logic [1:0]   count_q;
@@ -36,14 +37,24 @@ module cfe_input_port (
   // Entries
   // ---------------------------------------------------------------------------
 
-  // The free entry is loaded whenever est_ready is high, valid or not, so the
-  // wide load enable depends on flops only and not on est_valid.
+  // Loaded only on a transfer, so an idle link does not toggle the buffer
+  // or the column bus behind it.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 2; entry++) begin
-      if (est_ready_q && (write_index_q == entry[0])) begin
+      if (push && (write_index_q == entry[0])) begin
         entry_data_q[entry] <= est_data;
         entry_tag_q[entry]  <= est_tag;
       end
+    end
+  end
+
+  // The head's tag has a register of its own, so the distributor's tag
+  // compares start at a flop rather than behind the entry select.
+  always_ff @(posedge clk) begin
+    if (pop && (count_q == 2'd2)) begin
+      head_tag_q <= entry_tag_q[!read_index_q];
+    end else if (push && ((count_q == 2'd0) || (pop && (count_q == 2'd1)))) begin
+      head_tag_q <= est_tag;
     end
   end
 
@@ -89,6 +100,6 @@ module cfe_input_port (
   assign est_ready  = est_ready_q;
   assign beat_valid = (count_q != 2'd0);
   assign beat_data  = entry_data_q[read_index_q];
-  assign beat_tag   = entry_tag_q[read_index_q];
+  assign beat_tag   = head_tag_q;
 
 endmodule

@@ -38,7 +38,8 @@ module cfe_output_fifo #(
   logic [PLACES-1:0]       complete_q;
   logic [PLACES-1:0]       complete_set;
   logic [PLACES-1:0]       complete_clear;
-  logic [ADDRESS_BITS-1:0] head_q;
+  logic [PLACES-1:0]       head_select_q;
+  logic [ADDRESS_BITS-1:0] head_address;
   logic [1:0]              downstream_q;
   logic                    issue;
   logic                    read_stage_q;
@@ -69,7 +70,7 @@ module cfe_output_fifo #(
     complete_set   = '0;
     complete_clear = '0;
     complete_set[record_address] = record_write;
-    complete_clear[head_q]       = issue;
+    complete_clear               = issue ? head_select_q : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -84,16 +85,26 @@ module cfe_output_fifo #(
   // Reads in order
   // ---------------------------------------------------------------------------
 
-  assign issue        = complete_q[head_q] && (downstream_q != DOWNSTREAM_PLACES);
+  // The head is kept one-hot, so its flag is found by an AND-OR rather than
+  // a 64-way select behind an address decode, and the read decision has no
+  // adder behind it.
+  assign issue        = (|(complete_q & head_select_q)) && (downstream_q != DOWNSTREAM_PLACES);
   assign bank_rd_en   = issue;
-  assign bank_rd_addr = head_q;
+  assign bank_rd_addr = head_address;
   assign place_freed  = issue;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      head_q <= '0;
+      head_select_q <= PLACES'(1);
     end else if (issue) begin
-      head_q <= head_q + 1'b1;
+      head_select_q <= {head_select_q[PLACES-2:0], head_select_q[PLACES-1]};
+    end
+  end
+
+  always_comb begin
+    head_address = '0;
+    for (int place = 0; place < PLACES; place++) begin
+      head_address = head_address | (head_select_q[place] ? ADDRESS_BITS'(place) : '0);
     end
   end
 
