@@ -393,12 +393,13 @@ def run_stream(beats, noise_table):
         if assembling is not None and beat.tag == assembling:
             columns.append(beat.data)
             actions.append("next")
-        elif committed is not None and beat.tag == committed:
-            # A repeat of the committed tag is dropped even with another
-            # subcarrier in assembly, which stays in assembly.
+        elif assembling is None and committed is not None and beat.tag == committed:
+            # A repeat of the committed tag is dropped only while nothing is
+            # in assembly; during assembly it cancels and starts as any
+            # other changed tag does.
             counters["drop"] += 1
             status |= STATUS_DROP
-            actions.append("drop" if assembling is None else "drop in assembly")
+            actions.append("drop")
             continue
         else:
             if assembling is not None:

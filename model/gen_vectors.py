@@ -261,6 +261,15 @@ def case_framing(generator):
 
     subcarrier(order=(0, 1, 2, 3, 0, 1, 2, 3))
     subcarrier()
+
+    # The committed tag again while another subcarrier is in assembly: it
+    # cancels that one and starts a new subcarrier, which the next tag
+    # cancels in turn
+    tag = subcarrier()
+    subcarrier(order=(0, 1))
+    tags.previous = tag
+    subcarrier(tag=tag, order=(0,))
+    subcarrier()
     subcarrier(order=(0, 1))
     return beats, noise
 
@@ -317,8 +326,6 @@ def beat_line(beat, records_before):
 
 def case_files(name, beats, noise):
     result = cfe_model.run_stream(beats, noise)
-    if "drop in assembly" in result.actions:
-        raise ValueError(f"{name} repeats a committed tag during assembly")
     counters = result.counters
     summary = [len(beats), len(result.records), counters["cancel"],
                counters["drop"], counters["record"], counters["clamp"],

@@ -324,6 +324,18 @@ def test_framing_drop_repeated_tag():
                               "start", "next", "next", "commit"]
 
 
+def test_framing_committed_tag_during_assembly():
+    first, _ = beats(0x1234)
+    partial, _ = beats(0x5678, order=(0, 1))
+    again, columns = beats(0x1234)
+    result = cfe_model.run_stream(first + partial + again, NOISE)
+    assert [record.tag for record in result.records] == [0x1234, 0x1234]
+    assert result.records[1] == expected(columns, 0x1234)
+    assert result.slices == [0, 1]
+    assert result.counters == {"cancel": 1, "drop": 0, "record": 2, "clamp": 0}
+    assert result.actions[6] == "cancel and start"
+
+
 def test_framing_duplicated_beat():
     stream, columns = beats(0x0a0a, order=(0, 1, 1, 2, 3))
     result = cfe_model.run_stream(stream, NOISE)
