@@ -75,10 +75,13 @@ logic within its budget. Once ``det_valid`` is high it stays high, with
 reset (section 7.1).
 
 Records leave in the order in which their subcarriers committed. The output
-FIFO holds 64 records behind a two-entry output buffer, so the block keeps
-taking beats while the detector holds ``det_ready`` low, until the slices'
-own buffers fill. With ``det_ready`` held high, queued records leave at one
-per clk cycle.
+FIFO holds 64 records, and a read register and a two-entry output buffer hold
+three more, so the block keeps taking beats while the detector holds
+``det_ready`` low until the slices' own buffers fill. With ``det_ready`` held
+high, queued records leave in runs of three in every four clk cycles, because
+the FIFO issues a read only while fewer than three records are between its
+banks and the detector. That is far above the link's average load of one
+record in ten cycles.
 
 4 Slice interface
 =================
@@ -103,10 +106,9 @@ Beat 0                   Sent only while the slice holds at least one credit. ``
 Beats 1 to 3             Follow beat 0 in the same slice, in consecutive or later cycles.
 Noise                    ``col_noise`` holds s2 of the subcarrier in the cycle of beat 3.
                          In other cycles it is not defined.
-Credit spent             When beat 3 is taken by the distributor, one edge before it
-                         leaves on ``col_*``.
-Credit returned          One for each cycle in which ``col_credit`` is high, counted one
-                         edge after the top level registers it.
+Credit spent             On the edge on which the distributor takes beat 3.
+Credit returned          One for each cycle in which ``col_credit`` is high. A pulse
+                         sampled on edge c is counted on edge c + 1.
 Restart                  A ``col_first`` beat before beat 3 restarts the same entry.
 =======================  =====================================================================
 
@@ -129,8 +131,8 @@ Condition                The slice has no request outstanding and a record place
 Answer                   Six cycles with ``fac_valid`` high, word 0 first, in consecutive or
                          later cycles. Words outside a request are ignored.
 Next request             To the same slice only after its six words have been written into
-                         the output FIFO, at the earliest three edges after word 5 is
-                         registered.
+                         the output FIFO. With word 5 sampled on edge s, ``fac_ready``
+                         rises after edge s + 3 at the earliest.
 =======================  =====================================================================
 
 The drain can have one request outstanding in each of the four slices at
