@@ -88,7 +88,10 @@ record in ten cycles.
 
 This section is for integration of the slice. Every signal runs from a flop
 in the top level to a flop in the slice or back. Each slice has its own copy
-of the ``col_*`` flops, which are placed along its south edge.
+of the ``col_*`` flops, placed along its south edge and loaded from one
+distributor stage, so the wires across the south strip get a full cycle of
+their own. In the same way ``col_credit``, ``fac_valid`` and ``fac_data`` are
+registered at each slice one stage ahead of the credit counters and the drain.
 
 4.1 Column beats and credits
 ----------------------------
