@@ -46,8 +46,8 @@ high, so the link runs at one beat per clk cycle.
 
 The distributor takes the oldest buffered beat one edge after it was
 transferred, unless it must wait for a credit (section 4.1). It frames on the
-tag as the specification's section 4.3 states, with the interpretation below
-where that section leaves a choice.
+tag as the specification's section 4.3 states. Two consequences of those rules
+are listed below.
 
 * A beat is dropped only when no subcarrier is in assembly, that is when the
   previous beat taken committed a subcarrier or was itself dropped, and its
