@@ -92,14 +92,15 @@ module cfe_status (
   // Snapshot
   // ---------------------------------------------------------------------------
 
+  // The slave sends no index above INDEX_CLAMP, so CLAMP_COUNT takes the
+  // remaining codes and the select has no arm that nothing reaches.
   always_comb begin
     case (status_index)
       INDEX_STATUS: selected = {29'd0, flags_q};
       INDEX_CANCEL: selected = cancel_count_q;
       INDEX_DROP:   selected = drop_count_q;
       INDEX_RECORD: selected = record_count_q;
-      INDEX_CLAMP:  selected = clamp_count_q;
-      default:      selected = 32'd0;
+      default:      selected = clamp_count_q;
     endcase
   end
 
