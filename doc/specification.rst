@@ -86,8 +86,9 @@ is given in the interface description, section "Reset timing".
 The minimum low time of ``rst_n`` is 16 clk cycles. It covers the axi_clk
 alignment (up to 2 cycles), the reset pipeline to the slices and the slices'
 own reset register, with margin. An AXI4-Lite access that was accepted before
-the slave closed completes normally: its noise RAM access is issued at most two
-clk cycles after acceptance, before the core reset reaches the noise RAM port.
+the slave closed completes normally: its noise RAM access is presented to the
+RAM on the clk edge at which the core reset clears the noise RAM port, and the
+RAM samples it on that edge.
 
 2.2 AXI4-Lite reset (axi_rst_n)
 -------------------------------
@@ -485,7 +486,7 @@ The noise RAM has one port, shared by the distributor's lookups and AXI4-Lite
 accesses. Where both request the port in one cycle, the AXI4-Lite access goes
 first and the lookup is issued in the next cycle. A lookup of the same address
 as an AXI4-Lite write in the same cycle therefore reads the new value. AXI4-Lite
-accesses are at least four clk cycles apart, so a lookup waits at most one
+accesses are at least eight clk cycles apart, so a lookup waits at most one
 cycle.
 
 9.2 Flags and counters
@@ -550,13 +551,17 @@ Address          Name            Access  Description
 ===============  ==============  ======  ==============================================================
 0x000 - 0x3FC    NOISE[p]        RW      s2 of resource-block pair p = addr[9:2], unsigned
 0x400            STATUS          RW1C    bit 0 CANCEL, bit 1 DROP, bit 2 CLAMP; other bits read 0
-0x404            CANCEL_COUNT    RC      partial subcarriers cancelled (write: clear)
-0x408            DROP_COUNT      RC      beats dropped as repeats of a committed tag (write: clear)
-0x40C            RECORD_COUNT    RC      records sent on the detector link (write: clear)
-0x410            CLAMP_COUNT     RC      records with at least one clamp bit (write: clear)
+0x404            CANCEL_COUNT    RW      partial subcarriers cancelled (write: clear)
+0x408            DROP_COUNT      RW      beats dropped as repeats of a committed tag (write: clear)
+0x40C            RECORD_COUNT    RW      records sent on the detector link (write: clear)
+0x410            CLAMP_COUNT     RW      records with at least one clamp bit (write: clear)
 ===============  ==============  ======  ==============================================================
 
-Counters are 32 bits and wrap. A write to NOISE with ``s_axi_wstrb`` other
+Counters are 32 bits and wrap. A read has no side effect. Address bits [1:0]
+are ignored. A write to STATUS acts on bit 0 to 2 only when ``s_axi_wstrb[0]``
+is set, and a write to a counter clears it when any strobe bit is set. A write
+with no strobe bit set to these registers has no effect and is answered
+OKAY. A write to NOISE with ``s_axi_wstrb`` other
 than 4'b1111 is not performed and is answered SLVERR, because the noise RAM has
 no byte mask. An access to any other address is answered SLVERR, a read
 returns zero, and a write has no effect. A write to a counter clears it; where
