@@ -60,12 +60,25 @@ module cfe_block_scale #(
   logic [5:0]       length;
   logic [4:0]       shift;
 
+  // With three accumulators G33 is formed in parts by all three, which are
+  // added here when accumulator 0 flushes it.
+  logic [35:0] last_diagonal;
+
+  if (ACCUMULATORS == 3) begin : g_parts
+    assign last_diagonal = flush_real[0] + flush_real[1] + flush_real[2];
+  end else begin : g_whole
+    assign last_diagonal = flush_real[0];
+  end
+
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 4; entry++) begin
+    for (int entry = 0; entry < 3; entry++) begin
       if (flush_valid[accumulator_of(entry)]
           && flush_entry[accumulator_of(entry)] == 4'(entry)) begin
         diagonal[entry] <= flush_real[accumulator_of(entry)];
       end
+    end
+    if (flush_valid[0] && flush_entry[0] == 4'd3) begin
+      diagonal[3] <= last_diagonal;
     end
   end
 

@@ -48,7 +48,6 @@ module cfe_gram #(
     logic [2:0][2:0] slot_a;
     logic [2:0][2:0] slot_b;
     logic [2:0]      half;
-    logic [2:0]      merge;
     logic [2:0]      first;
     logic [2:0]      last;
     logic [2:0][3:0] entry;
@@ -98,7 +97,6 @@ module cfe_gram #(
     step.slot_a[1]     = {1'b0, bank_i};
     step.slot_b[1]     = {1'b0, bank_j};
     step.half          = 3'b010;
-    step.merge         = 3'b010;
     step.first[0]      = (word == 2'd0);
     step.last[0]       = (word == 2'd3);
     step.entry[0]      = entry;
@@ -108,10 +106,11 @@ module cfe_gram #(
 
   // Three columns, 27 rows:
   //   rows  0- 7  lanes 0, 1, 2 form G00, G11, G22, antenna = row
-  //   rows  8-10  all lanes form G33 into accumulator 0 (word 1 read ahead)
+  //   rows  8-10  all lanes form G33 (word 1 read ahead in row 7)
   //   rows 11-18  lanes form G01, G12, G23
   //   rows 19-26  lanes form G02, G13, G03
-  // Lane l adds into accumulator l except in rows 8-10.
+  // Lane l adds into accumulator l. In rows 8-10 accumulators 1 and 2 hold
+  // parts of G33 (entry 15), which block scaling adds to accumulator 0.
   function automatic step_t step_three(input logic [5:0] row);
     step_t      step;
     logic [5:0] offset;
@@ -141,9 +140,8 @@ module cfe_gram #(
         step.slot_a   = {3'd4, 3'd3, 3'd3};
         step.slot_b   = {3'd4, 3'd3, 3'd3};
         step.half     = 3'b010;
-        step.merge    = 3'b110;
-        step.first[0] = 1'b1;
-        step.entry[0] = 4'd3;
+        step.first    = 3'b111;
+        step.entry    = {4'd15, 4'd15, 4'd3};
       end
       6'd9 : begin
         step.read     = 4'b1000;
@@ -151,8 +149,7 @@ module cfe_gram #(
         step.slot_a   = {3'd4, 3'd3, 3'd3};
         step.slot_b   = {3'd4, 3'd3, 3'd3};
         step.half     = 3'b110;
-        step.merge    = 3'b110;
-        step.entry[0] = 4'd3;
+        step.entry    = {4'd15, 4'd15, 4'd3};
       end
       6'd10 : begin
         step.read     = 4'b1000;
@@ -161,9 +158,8 @@ module cfe_gram #(
         step.slot_a   = {3'd0, 3'd3, 3'd3};
         step.slot_b   = {3'd0, 3'd3, 3'd3};
         step.half     = 3'b010;
-        step.merge    = 3'b010;
         step.last[0]  = 1'b1;
-        step.entry[0] = 4'd3;
+        step.entry    = {4'd15, 4'd15, 4'd3};
       end
       6'd11, 6'd12, 6'd13, 6'd14, 6'd15, 6'd16, 6'd17, 6'd18 : begin
         offset      = row - 6'd11;
@@ -262,14 +258,13 @@ module cfe_gram #(
   step_t issue_step;
   step_t slot_step;
   step_t operand_step;
-  step_t accumulate_step;
   step_t flush_step;
 
   assign issue_step      = schedule(row);
   assign slot_step       = schedule(stage_row[1]);
   assign operand_step    = schedule(stage_row[2]);
-  assign accumulate_step = schedule(stage_row[5]);
   assign flush_step      = schedule(stage_row[6]);
+
 
   // --------------------------------------------------------------------------
   // Bank reads and operand slots
@@ -329,19 +324,42 @@ module cfe_gram #(
 
   logic [ACCUMULATORS-1:0][35:0] accumulator_real;
   logic [ACCUMULATORS-1:0][35:0] accumulator_imag;
+  logic [ACCUMULATORS-1:0]       take;
+  logic [ACCUMULATORS-1:0]       take_first;
+  logic [ACCUMULATORS-1:0]       take_diagonal;
+  step_t                         take_step;
 
-  // Accumulator 0 takes lane 0 and every merged lane, accumulator k > 0 only
-  // lane k. A diagonal entry starts from s2.
+  // With one accumulator it takes both lanes, otherwise accumulator k takes
+  // lane k. The controls are decoded a stage early and registered.
+  assign take_step = schedule(stage_row[4]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take <= '0;
+    end else begin
+      for (int index = 0; index < ACCUMULATORS; index++) begin
+        take[index] <= stage_valid[4] && take_step.lane[index];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < ACCUMULATORS; index++) begin
+      take_first[index]    <= take_step.first[index];
+      take_diagonal[index] <= (take_step.entry[index] < 4'd4);
+    end
+  end
+
+  // A diagonal entry starts from s2.
   for (genvar index = 0; index < ACCUMULATORS; index++) begin : g_accumulator
     logic [35:0] base_real;
     logic [35:0] base_imag;
     logic [35:0] sum_real;
     logic [35:0] sum_imag;
-    logic        active;
 
     always_comb begin
-      if (accumulate_step.first[index]) begin
-        base_real = (accumulate_step.entry[index] < 4'd4) ? {4'd0, current_noise} : 36'd0;
+      if (take_first[index]) begin
+        base_real = take_diagonal[index] ? {4'd0, current_noise} : 36'd0;
         base_imag = 36'd0;
       end else begin
         base_real = accumulator_real[index];
@@ -349,20 +367,16 @@ module cfe_gram #(
       end
       sum_real = base_real;
       sum_imag = base_imag;
-      active   = 1'b0;
       for (int lane = 0; lane < GRAM_COLUMNS; lane++) begin
-        if (accumulate_step.lane[lane]
-            && ((index == 0 && (lane == 0 || accumulate_step.merge[lane]))
-             || (index != 0 && lane == index && !accumulate_step.merge[lane]))) begin
+        if (ACCUMULATORS == 1 || lane == index) begin
           sum_real = sum_real + 36'(signed'(product_real[lane]));
           sum_imag = sum_imag + 36'(signed'(product_imag[lane]));
-          active   = 1'b1;
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (stage_valid[5] && active) begin
+      if (take[index]) begin
         accumulator_real[index] <= sum_real;
         accumulator_imag[index] <= sum_imag;
       end
