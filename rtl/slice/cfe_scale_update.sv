@@ -81,44 +81,46 @@ module cfe_scale_update (
   // Stage 8: product partial sums
   // --------------------------------------------------------------------------
 
-  // conj(a) b with b split at bit 11: the real part is ar br + ai bi and the
-  // imaginary part ar bi - ai br.
+  // conj(a) b, with the real part ar br + ai bi and the imaginary part
+  // ar bi - ai br. The right operand is split at bits 7 and 14 so that each
+  // partial sum is a pair of narrow products, and stage 9 adds the three.
   logic signed [21:0] left_real;
   logic signed [21:0] left_imag;
-  logic signed [11:0] right_real_low;
-  logic signed [10:0] right_real_high;
-  logic signed [11:0] right_imag_low;
-  logic signed [10:0] right_imag_high;
+  logic signed [8:0]  right_real [3];
+  logic signed [8:0]  right_imag [3];
 
-  assign left_real       = left_q7[21:0];
-  assign left_imag       = left_q7[43:22];
-  assign right_real_low  = {1'b0, scaled_entry_q7[10:0]};
-  assign right_real_high = scaled_entry_q7[21:11];
-  assign right_imag_low  = {1'b0, scaled_entry_q7[32:22]};
-  assign right_imag_high = scaled_entry_q7[43:33];
+  assign left_real = left_q7[21:0];
+  assign left_imag = left_q7[43:22];
 
-  logic signed [33:0] real_low;
-  logic signed [33:0] real_high;
-  logic signed [33:0] imag_low;
-  logic signed [33:0] imag_high;
+  always_comb begin
+    right_real[0] = {2'b00, scaled_entry_q7[6:0]};
+    right_real[1] = {2'b00, scaled_entry_q7[13:7]};
+    right_real[2] = {scaled_entry_q7[21], scaled_entry_q7[21:14]};
+    right_imag[0] = {2'b00, scaled_entry_q7[28:22]};
+    right_imag[1] = {2'b00, scaled_entry_q7[35:29]};
+    right_imag[2] = {scaled_entry_q7[43], scaled_entry_q7[43:36]};
+  end
 
-  assign real_low  = left_real * right_real_low  + left_imag * right_imag_low;
-  assign real_high = left_real * right_real_high + left_imag * right_imag_high;
-  assign imag_low  = left_real * right_imag_low  - left_imag * right_real_low;
-  assign imag_high = left_real * right_imag_high - left_imag * right_real_high;
+  logic signed [30:0] real_part [3];
+  logic signed [30:0] imag_part [3];
 
-  logic signed [33:0] real_low_q8;
-  logic signed [33:0] real_high_q8;
-  logic signed [33:0] imag_low_q8;
-  logic signed [33:0] imag_high_q8;
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      real_part[p] = left_real * right_real[p] + left_imag * right_imag[p];
+      imag_part[p] = left_real * right_imag[p] - left_imag * right_real[p];
+    end
+  end
+
+  logic signed [30:0] real_part_q8 [3];
+  logic signed [30:0] imag_part_q8 [3];
   logic        [21:0] scaled_pivot_q8;
   logic        [43:0] scaled_entry_q8;
 
   always_ff @(posedge clk) begin
-    real_low_q8     <= real_low;
-    real_high_q8    <= real_high;
-    imag_low_q8     <= imag_low;
-    imag_high_q8    <= imag_high;
+    for (int p = 0; p < 3; p++) begin
+      real_part_q8[p] <= real_part[p];
+      imag_part_q8[p] <= imag_part[p];
+    end
     scaled_pivot_q8 <= scaled_pivot_q7;
     scaled_entry_q8 <= scaled_entry_q7;
   end
@@ -130,8 +132,8 @@ module cfe_scale_update (
   logic signed [44:0] real_sum;
   logic signed [44:0] imag_sum;
 
-  assign real_sum = (45'(real_high_q8) <<< 11) + 45'(real_low_q8) + 45'sd524288;
-  assign imag_sum = (45'(imag_high_q8) <<< 11) + 45'(imag_low_q8) + 45'sd524288;
+  assign real_sum = (45'(real_part_q8[2]) <<< 14) + (45'(real_part_q8[1]) <<< 7) + 45'(real_part_q8[0]) + 45'sd524288;
+  assign imag_sum = (45'(imag_part_q8[2]) <<< 14) + (45'(imag_part_q8[1]) <<< 7) + 45'(imag_part_q8[0]) + 45'sd524288;
 
   logic signed [24:0] real_product_q9;
   logic signed [24:0] imag_product_q9;
@@ -149,6 +151,7 @@ module cfe_scale_update (
   // Stage 10: subtract and saturate
   // --------------------------------------------------------------------------
 
+  // The target comes from the slot in this stage.
   logic signed [25:0] real_difference;
   logic signed [25:0] imag_difference;
 
