@@ -237,7 +237,7 @@ module cfe_gram #(
   assign record_reserve = start;
 
   // --------------------------------------------------------------------------
-  // Control pipeline: stage 1 slots, 2 operands, 5 accumulators, 6 flush
+  // Control pipeline: 1 slots, 2 operands, 3-4 lanes, 5 accumulators, 6 flush
   // --------------------------------------------------------------------------
 
   logic [6:1]      stage_valid;
@@ -264,7 +264,6 @@ module cfe_gram #(
   assign slot_step       = schedule(stage_row[1]);
   assign operand_step    = schedule(stage_row[2]);
   assign flush_step      = schedule(stage_row[6]);
-
 
   // --------------------------------------------------------------------------
   // Bank reads and operand slots
