@@ -1,0 +1,167 @@
+# ===========================================================================
+# cfe_top.mk : top-level targets, included by the Makefile
+# ===========================================================================
+
+TOP_THREADS := 4
+TOP_PERIOD  := 1017.25
+TOP_SRAMS   := fakeregfile_64x64 fakeram7_256x32
+
+TOP_SDC       := constraints/cfe_top.func.sdc
+TOP_SDC_SHIFT := constraints/cfe_top.shift.sdc
+TOP_CONFIG    := flow/cfe_top/config.mk
+TOP_SOURCES   := signoff/cfe_top.sources.toml
+
+# The slices are hardened, so their RTL stays out of the top's synthesis.
+TOP_RTL_FILES ?= $(filter-out rtl/slice/%,$(if $(wildcard designs/cfe_top.json), \
+  $(shell $(PYTHON) flow/common/design_files.py designs/cfe_top.json), \
+  $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))))
+
+TOP_WORK    := $(BUILD_DIR)/cfe_top
+TOP_BUILD   := $(TOP_WORK)/base
+TOP_RESULTS := $(TOP_WORK)/results/asap7/cfe_top/base
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/cfe_top/base
+TOP_LOGS    := $(TOP_WORK)/logs/asap7/cfe_top/base
+
+# ---------------------------------------------------------------------------
+# Slice views, each corner's written in a session of its own
+# ---------------------------------------------------------------------------
+
+TOP_SLICE_VIEWS    ?= $(BUILD_DIR)/cfe_slice/views
+TOP_SLICE_LEF      ?= $(TOP_SLICE_VIEWS)/cfe_slice.lef
+TOP_SLICE_SLOW_LIB ?= $(TOP_SLICE_VIEWS)/cfe_slice_slow.lib
+TOP_SLICE_FAST_LIB ?= $(TOP_SLICE_VIEWS)/cfe_slice_fast.lib
+
+TOP_LIBS      := $(SLOW_STD_LIBS) $(call macro_libs,$(TOP_SRAMS)) $(TOP_SLICE_SLOW_LIB)
+TOP_MACRO_LEF := $(call macro_lefs,$(TOP_SRAMS)) $(TOP_SLICE_LEF)
+TOP_LEFS      := $(TECH_LEF_FILE) $(STD_LEF_FILES) $(TOP_MACRO_LEF)
+TOP_NETLIST   := $(TOP_BUILD)/synth/netlist.v
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_WORK)) \
+  CFE_ROOT=$(CURDIR) CFE_TOP_BUILD=$(abspath $(TOP_BUILD)) CFE_TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
+  CFE_SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) CFE_SLICE_SLOW_LIB=$(abspath $(TOP_SLICE_SLOW_LIB)) \
+  CFE_SLICE_FAST_LIB=$(abspath $(TOP_SLICE_FAST_LIB)) CLK_PERIOD_PS=$(TOP_PERIOD) \
+  NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(ORFS_TOOL_VARIABLES)
+
+TOP_FLOW_FILES := $(TOP_CONFIG) flow/cfe_top/cfe_top.mk tools/tools.mk flow/common/asap7.mk
+
+.PHONY: top-synth top-floorplan top-global-place top-checks top-place top-congestion top-early
+
+top-synth:        $(TOP_BUILD)/synth.done
+top-floorplan:    $(TOP_BUILD)/floorplan.done
+top-global-place: $(TOP_BUILD)/global_place.done
+top-checks:       $(TOP_BUILD)/checks.done
+top-place:        $(TOP_BUILD)/place.done
+top-congestion:   $(TOP_BUILD)/congestion.done
+
+$(TOP_BUILD)/%.done: PNR_THREADS := $(TOP_THREADS)
+$(TOP_BUILD)/%.done: SYNTH_THREADS := $(TOP_THREADS)
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+$(TOP_BUILD)/synth.stamp: FORCE
+	$(STAMP) $@ $(TOP_RTL_FILES) $(TOP_SDC) tools/synth.tcl $(TOP_FLOW_FILES) $(TOP_SLICE_SLOW_LIB) \
+	  --value "$(TOP_PERIOD) $(TOP_LIBS)"
+
+$(TOP_BUILD)/synth.done: $(TOP_BUILD)/synth.stamp
+	rm -rf $(TOP_BUILD)/synth
+	CLK_PERIOD_PS=$(TOP_PERIOD) \
+	  $(call synthesize,cfe_top,$(abspath $(TOP_BUILD)/synth),$(abspath $(TOP_RTL_FILES)),none,$(abspath $(TOP_SDC)),$(TOP_LIBS),$(TOP_LEFS))
+	$(PYTHON) flow/common/unit_cells.py $(TOP_NETLIST) $(TOP_LEFS) >$(TOP_BUILD)/synth/units.txt
+	cat $(TOP_BUILD)/synth/units.txt
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Floorplan: outline from the slice abstract, pins, macros, scan swap, grid
+# ---------------------------------------------------------------------------
+
+$(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.done FORCE
+	$(STAMP) $@ $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW_FILES) $(TOP_SLICE_LEF) $(TOP_SLICE_FAST_LIB) \
+	  flow/cfe_top/floorplan.py flow/cfe_top/place_pins.tcl flow/cfe_top/place_macros.tcl \
+	  flow/cfe_top/pdn.tcl flow/cfe_top/feed_points.py flow/common/scan_swap.tcl \
+	  --value "$(TOP_PERIOD) $(LAYOUT_DONT_USE)"
+
+$(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/floorplan.stamp
+	$(PYTHON) flow/cfe_top/floorplan.py --slice-lef $(TOP_SLICE_LEF) \
+	  --make $(TOP_BUILD)/floorplan.mk --tcl $(TOP_BUILD)/floorplan_slots.tcl | tee $(TOP_BUILD)/floorplan.txt
+	rm -rf $(TOP_RESULTS) $(TOP_REPORTS) $(TOP_LOGS)
+	$(TOP_ORFS) do-yosys do-1_synth do-floorplan
+	EXPORT_DB=$(TOP_RESULTS)/2_floorplan.odb EXPORT_DEF=$(TOP_BUILD)/floorplan.def \
+	  EXPORT_NETLIST=$(TOP_BUILD)/floorplan.v \
+	  $(call layout_script,$(EXPORT_SCRIPT),$(TOP_BUILD)/export_floorplan.log)
+	$(PYTHON) flow/cfe_top/feed_points.py --def $(TOP_BUILD)/floorplan.def --out $(TOP_BUILD)/cfe_top.sources.toml
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Global placement and scan stitch
+# ---------------------------------------------------------------------------
+
+$(TOP_BUILD)/global_place.stamp: $(TOP_BUILD)/floorplan.done FORCE
+	$(STAMP) $@ $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW_FILES) flow/common/scan_stitch.tcl
+
+$(TOP_BUILD)/global_place.done: $(TOP_BUILD)/global_place.stamp
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	EXPORT_DB=$(TOP_RESULTS)/3_3_place_gp.odb EXPORT_DEF=$(TOP_BUILD)/global_place.def \
+	  EXPORT_NETLIST=$(TOP_BUILD)/global_place.v \
+	  $(call layout_script,$(EXPORT_SCRIPT),$(TOP_BUILD)/export_global_place.log)
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Checks after global placement
+# ---------------------------------------------------------------------------
+
+# $(call top_flow_check,SDC,NAME)
+top_flow_check = CHECK_DB=$(TOP_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(1) CHECK_LEGAL=0 \
+  CHECK_LIBS='$(TOP_LIBS)' CHECK_RC=$(PLATFORM_RC) CHECK_REPORT=$(TOP_BUILD)/checks_$(2).txt \
+  CLK_PERIOD_PS=$(TOP_PERIOD) $(call layout_script,$(FLOW_CHECKS),$(TOP_BUILD)/checks_$(2).log)
+
+# $(call top_floorplan_check,DEF)
+top_floorplan_check = $(PYTHON) flow/cfe_top/check_floorplan.py --def $(1) --lef $(TOP_MACRO_LEF) \
+  --sources $(TOP_BUILD)/cfe_top.sources.toml --chains
+
+# The committed feed points must be those of the grid just built.
+top_sources_check = cmp -s $(TOP_SOURCES) $(TOP_BUILD)/cfe_top.sources.toml || \
+  { echo "$(TOP_SOURCES) differs from the grid: copy $(TOP_BUILD)/cfe_top.sources.toml"; exit 1; }
+
+$(TOP_BUILD)/checks.done: $(TOP_BUILD)/global_place.done $(FLOW_CHECKS) flow/cfe_top/check_floorplan.py \
+  $(TOP_SDC) $(TOP_SDC_SHIFT) $(TOP_SOURCES)
+	$(call top_flow_check,$(TOP_SDC),func)
+	$(call top_flow_check,$(TOP_SDC_SHIFT),shift)
+	$(call top_floorplan_check,$(TOP_BUILD)/global_place.def) 2>&1 | tee $(TOP_BUILD)/floorplan_check.txt
+	$(top_sources_check)
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Placement with setup repair
+# ---------------------------------------------------------------------------
+
+$(TOP_BUILD)/place.stamp: $(TOP_BUILD)/global_place.done FORCE
+	$(STAMP) $@ $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_FLOW_FILES) flow/cfe_top/post_detail_place.tcl
+
+$(TOP_BUILD)/place.done: $(TOP_BUILD)/place.stamp
+	$(TOP_ORFS) CFE_TOP_PLACED_DEF=$(abspath $(TOP_BUILD)/place.def) \
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call top_floorplan_check,$(TOP_BUILD)/place.def) 2>&1 | tee $(TOP_BUILD)/floorplan_check_place.txt
+	PICTURE_LEFS='$(TOP_LEFS)' PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_PNG=$(TOP_BUILD)/place.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(PICTURE_SCRIPT) >$(TOP_BUILD)/picture.log 2>&1
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Congestion of the north margin and the south strip
+# ---------------------------------------------------------------------------
+
+$(TOP_BUILD)/congestion.done: $(TOP_BUILD)/place.done flow/cfe_top/congestion.tcl flow/cfe_top/congestion.py
+	CONGESTION_DB=$(TOP_RESULTS)/3_place.odb CONGESTION_REPORT=$(TOP_BUILD)/congestion.rpt \
+	  $(call layout_script,flow/cfe_top/congestion.tcl,$(TOP_BUILD)/congestion.log)
+	$(PYTHON) flow/cfe_top/congestion.py --report $(TOP_BUILD)/congestion.rpt \
+	  --slots $(TOP_BUILD)/floorplan_slots.tcl --slice-lef $(TOP_SLICE_LEF) | tee $(TOP_BUILD)/congestion.txt
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Sign-off constraints and taps on the placed top
+# ---------------------------------------------------------------------------
+
+top-early: $(TOP_BUILD)/place.done
+	signoff run signoff/cfe_top.toml --early $(TOP_BUILD)/place.def

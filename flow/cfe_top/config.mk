@@ -1,0 +1,74 @@
+# ===========================================================================
+# config.mk : stock-flow settings of the top level
+# ===========================================================================
+
+CFE_ROOT      ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+CFE_TOP_BUILD ?= $(CFE_ROOT)/build/cfe_top
+
+include $(CFE_ROOT)/flow/common/asap7.mk
+include $(CFE_TOP_BUILD)/floorplan.mk
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+export DESIGN_NAME         = cfe_top
+export DESIGN_NICKNAME     = cfe_top
+export PLATFORM            = asap7
+export SYNTH_NETLIST_FILES = $(CFE_TOP_NETLIST)
+export SDC_FILE            = $(CFE_ROOT)/constraints/cfe_top.func.sdc
+export CLK_PERIOD_PS      ?= 1017.25
+
+# ---------------------------------------------------------------------------
+# Libraries and views
+# ---------------------------------------------------------------------------
+
+CFE_TOP_SRAMS := fakeregfile_64x64 fakeram7_256x32
+
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(SLOW_STD_LIBS) $(call macro_libs,$(CFE_TOP_SRAMS)) $(CFE_SLICE_SLOW_LIB)
+export FAST_LIB_FILES  = $(FAST_STD_LIBS) $(call macro_libs,$(CFE_TOP_SRAMS)) $(CFE_SLICE_FAST_LIB)
+export ADDITIONAL_LIBS = $(call macro_libs,$(CFE_TOP_SRAMS)) $(CFE_SLICE_SLOW_LIB)
+export ADDITIONAL_LEFS = $(call macro_lefs,$(CFE_TOP_SRAMS)) $(CFE_SLICE_LEF)
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+export CFE_TOP_SLOTS       = $(CFE_TOP_BUILD)/floorplan_slots.tcl
+export FOOTPRINT_TCL       = $(CFE_ROOT)/flow/cfe_top/place_pins.tcl
+export MACRO_PLACEMENT_TCL = $(CFE_ROOT)/flow/cfe_top/place_macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(CFE_ROOT)/flow/cfe_top/pdn.tcl
+
+# Flops become scan flops once the floorplan stands.
+export POST_FLOORPLAN_TCL  = $(CFE_ROOT)/flow/common/scan_swap.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# The top's own chains are stitched by location after global placement.
+# Chains 0 to 31 pass through to the slices in the RTL and stay as they are.
+export POST_GLOBAL_PLACE_TCL  = $(CFE_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_CHAIN_CLOCKS      = 32:clk 33:clk 34:clk 35:clk 36:clk 37:clk 38:clk 39:axi_clk
+export SCAN_CHAIN_MAX         = 1000
+export SKIP_REPORT_METRICS    = 1
+
+# Setup repair once the cells are legal, before the tree
+export TNS_END_PERCENT          = 100
+export CFE_TOP_SETUP_MARGIN_PS  = 31
+export POST_DETAIL_PLACE_TCL    = $(CFE_ROOT)/flow/cfe_top/post_detail_place.tcl
+export CFE_TOP_PLACED_DEF      ?= $(CFE_TOP_BUILD)/place.def

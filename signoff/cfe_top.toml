@@ -1,0 +1,68 @@
+# ===========================================================================
+# cfe_top.toml : sign-off configuration of the top level
+# ===========================================================================
+
+include = ["signoff/cfe_top.limits.toml", "signoff/cfe_top.sources.toml"]
+design = "designs/cfe_top.json"
+patience = 2
+
+# axi_clk is clk divided by two in the SoC, rising with every other clk edge
+related_clocks = [["clk", "axi_clk"]]
+
+[vars]
+slice_views = "build/cfe_slice/views"
+
+[files]
+synth = "build/cfe_top/base/synth/netlist.v"
+def   = "build/cfe_top/base/final.def"
+gds   = "build/cfe_top/base/final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cfe_top.func.sdc"]
+vars = { CLK_PERIOD_PS = "1017.25" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cfe_top.shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sram/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sram/fakeram7_256x32.sv"]
+
+# Each corner's view comes from a session with that corner alone.
+[[macro]]
+name = "cfe_slice"
+lef  = "$slice_views/cfe_slice.lef"
+gds  = "$slice_views/cfe_slice.gds"
+lib  = { slow = "$slice_views/cfe_slice_slow.lib", typical = "$slice_views/cfe_slice_typical.lib", fast = "$slice_views/cfe_slice_fast.lib" }
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's flops are swapped to scan flops and stitched into chains 32 to 39 after placement"
+
+# ---------------------------------------------------------------------------
+# Feed points
+# ---------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "signoff/cfe_top.sources.toml"
+built     = "build/cfe_top/base/cfe_top.sources.toml"
