@@ -397,6 +397,23 @@ written. The Gram array reads only committed entries, and the landing never
 writes a committed entry that has not been released, so an input bank write
 and a Gram read never meet on one address.
 
+8.1.1 Landing timing
+~~~~~~~~~~~~~~~~~~~~
+
+The slice registers every input port and its reset. A beat presented on
+``col_*`` in cycle P is held in the beat register in cycle T = P + 1. In T the
+landing writes word 0 of the beat into input bank j (j is the beat's index
+since the last ``col_first``) at address 4e, where e is the entry in assembly.
+Words 1 to 3 follow from a shift register in T + 1 to T + 3. A beat for a bank
+that is still writing restarts that bank's sequence, which only happens after a
+cancellation. A beat other than beat 0 with no subcarrier in assembly is
+ignored.
+
+Beat 3 commits the entry in T: the tag and ``col_noise`` are written into the
+32-entry side table and the assembly moves to the next entry. The commit is
+delayed three cycles, so the entry is offered to the Gram array from T + 4,
+the cycle after bank 3 writes its last word.
+
 8.2 Gram MAC array
 ------------------
 
@@ -408,6 +425,65 @@ operand words across cycles. An entry is released (``col_credit``) once its
 last word has been read. The Gram array starts a subcarrier only when a record
 place is reserved in the factor banks, so a started factorization can always
 be written out.
+
+8.2.1 Gram schedule and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Gram array starts a subcarrier when a committed entry is waiting, fewer
+than 42 records are reserved or stored in the factor banks, and at most one
+earlier subcarrier has not yet been taken by the Cholesky engine. The start
+reserves a record place, takes the entry's tag and s2 from the side table, and
+issues schedule row 0 in the next cycle S. With an entry committed in T and the
+array idle, S = T + 5. A subcarrier that is ready when the last row of the
+previous one issues starts in the next cycle, so subcarriers follow each other
+every 40 cycles at C = 2 and every 27 cycles at C = 3.
+
+Row r of the schedule passes the stages below.
+
+=======  ============  ===================================================
+Stage    Cycle         Work
+=======  ============  ===================================================
+0        S + r         bank reads issued
+1        S + r + 1     read data registered into the operand slots
+2        S + r + 2     lane operands selected and registered
+3        S + r + 3     partial products of each lane (16 x 8 bits)
+4        S + r + 4     lane product conj(a) b, 33 bits
+5        S + r + 5     accumulation, 36 bits, s2 at the start of a diagonal
+6        S + r + 6     flush: diagonal stored, off-diagonal scaled and stored
+=======  ============  ===================================================
+
+At C = 2 row r reads word r mod 4 of both banks of entry r div 4 and the two
+lanes form antennas 2w and 2w + 1 into one accumulator. The entries are taken
+in the order G00, G11, G22, G33, G01, G02, G03, G12, G13, G23, so the last
+diagonal is complete after row 15.
+
+At C = 3 each lane owns one accumulator and one entry at a time. The table
+below gives the 27 rows.
+
+==========  ==================  ===================  ===================  ==============================
+Rows        Lane 0              Lane 1               Lane 2               Bank reads
+==========  ==================  ===================  ===================  ==============================
+0 - 7       G00, antenna r      G11                  G22                  banks 0 to 2 in even rows
+8 - 10      G33                 G33 (part)           G33 (part)           bank 3, word 1 already in row 7
+11 - 18     G01, antenna r - 11 G12                  G23                  all banks in odd rows
+19 - 26     G02, antenna r - 19 G13                  G03                  all banks in odd rows
+==========  ==================  ===================  ===================  ==============================
+
+In rows 8 to 10 bank 3 holds two words in the operand slots, and the parts of
+G33 formed by lanes 1 and 2 are added to that of lane 0 at the flush. The last
+diagonal is complete after row 10. The operand slots take 320 flops at C = 3
+and 256 at C = 2.
+
+The scale exponent follows from the bit length of the OR of the four diagonal
+entries, one cycle after the last diagonal flush, and each off-diagonal entry
+is scaled as it is flushed. After the flush of the last row (S + ROWS + 5) the
+working store is full. It moves to the load register in the next cycle if that
+register is free, and ``load_valid`` is high from S + ROWS + 7 until the engine
+takes the matrix.
+
+The entry is released with the last bank read, in row 39 at C = 2 and row 25 at
+C = 3. ``col_credit`` is high for one cycle in the next cycle, S + 40 or
+S + 26.
 
 8.3 Cholesky engine
 -------------------
@@ -454,6 +530,122 @@ The column step (a diagonal through the inverse square root, scaling of the
 next entry, subtraction of its square from the next pivot and write-back) takes
 exactly ten cycles, which is the budget set by the ten-slot interleave.
 
+8.3.1 Slot registers
+~~~~~~~~~~~~~~~~~~~~
+
+The ten slots are held in a rotating register file of ten positions. The slot
+whose turn it is sits at position 0. In the next cycle it moves to position 9,
+and then down by one position each cycle until it reaches position 0 again ten
+cycles later. The slot of the instruction in stage j is therefore at position
+(11 - j) mod 10, so each stage reads its operands from a fixed position and
+the engine has no slot multiplexer. Only two moves change a slot. A new matrix
+is loaded in the move from position 0 to position 9, and the write-back of
+stage 10 is merged into the move from position 1 to position 0. The two write
+ports never act on one slot in one cycle, because a slot's write-back lands in
+the cycle before its next turn and only a free slot loads.
+
+Each slot holds the fields below (467 bits). The step counter is the only
+field that is reset.
+
+=============  =====  ==========================================================
+Field          Bits   Contents
+=============  =====  ==========================================================
+word 0 to 3    4x22   G'(k,k), overwritten by the update and then by R'(k,k)
+word 4 to 15   12x22  complex entry c = 01, 02, 03, 12, 13, 23: real part in
+                      word 4 + 2c, imaginary part in word 5 + 2c, as at the
+                      load port, overwritten by the update and then by R'
+mantissa       18     y of the row last taken through the inverse square root
+shift          4      s of that row
+inverse 0-3    4x16   inv field of each row (section 7.6)
+tag            16     load_tag
+exponent       5      load_exponent
+clamp          4      clamp bit of each pivot, cleared at load
+step           4      0 free, 1 to 11 next instruction, 12 record ready
+=============  =====  ==========================================================
+
+8.3.2 Turns and latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In its turn a slot does exactly one of three things, chosen by its step. A
+free slot drives ``load_ready`` and takes the matrix if ``load_valid`` is high.
+A slot at step 1 to 11 issues that instruction. A slot at step 12 hands off
+its record and becomes free. The timing of one subcarrier, counted from the
+cycle t in which its matrix is taken, is given below.
+
+=================================================  ==============
+Event                                              Cycle
+=================================================  ==============
+matrix taken (``load_valid`` and ``load_ready``)   t
+instruction n enters stage 1                       t + 10n
+instruction n writes back (end of stage 10)        t + 10n + 9
+``record_valid`` with the record                   t + 120
+first cycle in which the slot can load again       t + 130
+=================================================  ==============
+
+Every record thus leaves exactly 120 cycles after its matrix was taken.
+Records leave in load order and keep the spacing of their loads. With all ten
+slots in use the engine takes one matrix every 13 cycles on average.
+``load_ready`` is high only in the turn of a free slot, and ``load_ready`` and
+``record_valid`` are low in every cycle in which ``rst_n`` is low.
+``record_data`` is formed from position 0 through the rounding of section 7.5
+and is valid only in the cycle in which ``record_valid`` is high.
+
+A reset frees every slot and empties the pipeline. Records of matrices that
+were taken before the reset are lost.
+
+8.3.3 Pipeline stages
+~~~~~~~~~~~~~~~~~~~~~
+
+Every instruction passes the ten stages below. The position column gives the
+slot position from which a stage reads. A stage that has no work for an
+instruction still holds it for one cycle, and its result is not written.
+
+=====  ========  ===============================================================
+Stage  Position  Work
+=====  ========  ===============================================================
+1      0         pivot d = word k, clamped to 1 if not positive, and its
+                 normalization m = d << 2s
+2                table lookup of seed and slope at m[19:12]
+3                slope times the fraction m[11:0], split at fraction bit 6
+4                sum of the two halves and rounding by 12
+5      6         y = seed - correction, choice of the scale factor, and the
+                 scale operands (pivot and entry)
+6                three scale products, each operand split at bit 11
+7      4         sum, rshr by 16 and saturation, and the left operand of the
+                 product
+8                four real products, right operand split at bits 7 and 14
+9                sum of the parts and rshr by 20
+10     1         subtraction from the target entry, saturation and write-back
+=====  ========  ===============================================================
+
+The scale factor of stage 5 is y << s. A step with an inverse square root
+takes the y and s just computed, and a scale step without one takes the row's
+stored y and s. A step with a product only takes the factor 2^16 with s = 0,
+which passes its right operand through the scale unit unchanged, so the
+product always takes its right operand from the scale unit. Because the factor
+holds y << s, rshr(x y, 16 - s) is formed as rshr(x (y << s), 16) with a fixed
+rounding point. In a diagonal step the left operand is the entry just scaled
+and the product is its squared magnitude.
+
+A step with an inverse square root writes R'(k,k), y, s, the inv field and the
+clamp bit of row k. A scale step writes R'(k,j), and every step with a product
+writes its updated target entry. All of these land in the one write-back of
+stage 10.
+
+8.3.4 Assertions
+~~~~~~~~~~~~~~~~
+
+The engine carries assertions for simulation that check the items below.
+
+* Slot t mod 10 has its turn in cycle t.
+* The instruction in every stage is that of the slot whose turn was that many
+  cycles before, so no two instructions share a stage or a slot.
+* Stages 5, 7 and 10 read the positions of their own slot, and stage 10 writes
+  back to the slot that issued nine cycles before.
+* A turn loads, issues or hands off, never two of these, and a record leaves
+  in the cycle after its last instruction has written back.
+* Every pivot that is not clamped is below 2^20.
+
 8.4 Factor banks
 ----------------
 
@@ -461,6 +653,31 @@ The two banks form one buffer of 42 records: record r goes to bank r mod 2 at
 words 6 (r div 2 mod 21) to that plus 5. A bank has one port. Where a record
 write from the engine and a read for the factor port meet on one bank in one
 cycle, the write goes first and the read is issued in the next free cycle.
+
+8.4.1 Factor port timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A record from the engine in cycle R is registered and written into bank
+r mod 2 at words 6 (r div 2 mod 21) to that plus 5, one word a cycle from
+R + 1 to R + 6. Word 5 is written with zeros in its high half. The record
+counts as stored from R + 8. While a bank is written the port's reads of that
+bank wait, and reads of the other bank go on.
+
+A ``fac_ready`` pulse in cycle Q is registered in Q + 1 and held until a record
+is stored. With a record stored, the port reads word 0 in Q + 3 and
+``fac_valid`` is high with word 0 in Q + 5, followed by words 1 to 5 in the
+next cycles unless a record write to the same bank intervenes. The record's
+place is freed one cycle after its word 5 is read.
+
+8.5 Latency and rate
+--------------------
+
+In the unit testbench, with the Gram array idle and a request waiting, the first
+factor word left the slice 183 cycles (C = 2) and 170 cycles (C = 3) after the
+clock edge that took beat 3 into the slice, in Verilator. Of these, 130 cycles
+lie between ``load_valid`` and the first word, which depend on the engine.
+With entries waiting, consecutive subcarriers released their entries exactly
+40 and 27 cycles apart.
 
 9 Top level
 ===========
@@ -537,8 +754,17 @@ sampled on the rising clock edge.
   ``rclk``. A read of the address being written in the same cycle returns the
   old word; the design never does this.
 
-The design reaches each macro through a wrapper (``cfe_ram_*``,
-``cfe_regfile_*``), so a change of memory touches one file.
+The design reaches each macro through a wrapper, so a change of memory
+touches one file. The wrapper ports are listed below.
+
+====================  ====================================================================
+Wrapper               Ports
+====================  ====================================================================
+cfe_regfile_128x64    clk, wr_en, wr_addr, wr_mask, wr_data, rd_en, rd_addr, rd_data
+cfe_regfile_64x64     clk, wr_en, wr_addr, wr_mask, wr_data, rd_en, rd_addr, rd_data
+cfe_ram_128x64        clk, en, wr_en, addr, wr_data, rd_data
+cfe_ram_256x32        clk, en, wr_en, addr, wr_data, rd_data
+====================  ====================================================================
 
 12 AXI4-Lite registers
 ======================
