@@ -1,0 +1,263 @@
+# ===========================================================================
+# Makefile : Irbid-CFE implementation and checks
+# ===========================================================================
+
+# Variables shared with flow/cfe_top/cfe_top.mk, which this file includes
+# for the top level's targets (tools/README.rst gives the full list):
+#
+#   BUILD_DIR       build root, a link into the cache, never committed
+#   FLOW_HOME       stock flow (OpenROAD-flow-scripts)
+#   PNR_THREADS     threads of place and route (8)
+#   SYNTH_THREADS   threads of synthesis (8)
+#   STAMP           $(STAMP) OUT FILE.. [--value TEXT]..  content stamp
+#   synthesize, layout_script, equivalence, ORFS_TOOL_VARIABLES
+#                   from tools/tools.mk
+#   SLOW_STD_LIBS, FAST_STD_LIBS, macro_libs, macro_lefs, LAYOUT_DONT_USE
+#                   from flow/common/asap7.mk
+#   FLOW_CHECKS, CHECK_FLOORPLAN, PICTURE_SCRIPT, EXPORT_SCRIPT
+#                   scripts of flow/common that both levels run
+#
+# Every stage is redone when the content of one of its inputs or settings
+# changes: its stamp holds their hash, and only a new hash moves its date.
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+export FLOW_HOME ?= /opt/orfs/flow
+BUILD_DIR        := build
+PNR_THREADS      := 8
+SYNTH_THREADS    := 8
+EQUIV_THREADS    := 8
+SIGNOFF_SDC_DIR  := /opt/signoff
+PYTHON           := python3
+OPENROAD         := openroad
+
+include tools/tools.mk
+include flow/common/asap7.mk
+
+STAMP           := $(PYTHON) flow/common/stamp.py
+FLOW_CHECKS     := flow/common/flow_checks.tcl
+CHECK_FLOORPLAN := flow/common/check_floorplan.py
+PICTURE_SCRIPT  := flow/common/picture.tcl
+EXPORT_SCRIPT   := flow/common/export.tcl
+
+.PHONY: all FORCE
+all: slice-place slice-place-checks slice-place-raised
+
+FORCE:
+
+# ===========================================================================
+# Slice
+# ===========================================================================
+
+include flow/cfe_slice/plan.mk
+
+SLICE_VARIANT ?= base
+ifeq ($(SLICE_VARIANT),base)
+SLICE_PERIOD := 1017.25
+else ifeq ($(SLICE_VARIANT),raised)
+SLICE_PERIOD := 986.43
+else
+$(error SLICE_VARIANT is base or raised)
+endif
+
+SLICE_MACROS    := fakeregfile_128x64 fakeram7_128x64
+SLICE_RTL_FILES ?= $(shell $(PYTHON) flow/common/design_files.py designs/cfe_slice.json)
+SLICE_PARAMS    ?=
+SLICE_SDC       := constraints/cfe_slice.func.sdc
+SLICE_SDC_SHIFT := constraints/cfe_slice.shift.sdc
+SLICE_CONFIG    := flow/cfe_slice/config.mk
+
+SLICE_WORK    := $(BUILD_DIR)/cfe_slice
+SLICE_BUILD   := $(SLICE_WORK)/$(SLICE_VARIANT)
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/cfe_slice/$(SLICE_VARIANT)
+SLICE_REPORTS := $(SLICE_WORK)/reports/asap7/cfe_slice/$(SLICE_VARIANT)
+SLICE_LOGS    := $(SLICE_WORK)/logs/asap7/cfe_slice/$(SLICE_VARIANT)
+
+SLICE_LIBS      := $(SLOW_STD_LIBS) $(call macro_libs,$(SLICE_MACROS))
+SLICE_LEFS      := $(TECH_LEF_FILE) $(STD_LEF_FILES) $(call macro_lefs,$(SLICE_MACROS))
+SLICE_NETLIST   := $(SLICE_BUILD)/synth/netlist.v
+SLICE_FLOORPLAN := $(SLICE_BUILD)/floorplan.mk
+
+SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) WORK_HOME=$(abspath $(SLICE_WORK)) \
+  FLOW_VARIANT=$(SLICE_VARIANT) CLK_PERIOD_PS=$(SLICE_PERIOD) \
+  SLICE_NETLIST=$(abspath $(SLICE_NETLIST)) SLICE_FLOORPLAN_MK=$(abspath $(SLICE_FLOORPLAN)) \
+  NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(ORFS_TOOL_VARIABLES)
+
+# $(call slice_orfs_steps,STEPS,LOG)
+slice_orfs_steps = echo "flow steps $(1)"; $(SLICE_ORFS) $(1) >$(2) 2>&1 || { tail -n 40 $(2); exit 1; }
+
+SLICE_FLOW_FILES := $(SLICE_CONFIG) flow/cfe_slice/plan.mk tools/tools.mk flow/common/asap7.mk
+
+.PHONY: slice-synth slice-floorplan slice-global-place slice-checks slice-place slice-place-checks
+.PHONY: slice-equivalence
+.PHONY: slice-synth-raised slice-floorplan-raised slice-global-place-raised slice-place-raised
+
+slice-synth:        $(SLICE_BUILD)/synth.done
+slice-floorplan:    $(SLICE_BUILD)/floorplan.done
+slice-global-place: $(SLICE_BUILD)/global_place.done
+slice-checks:       $(SLICE_BUILD)/checks.done
+slice-equivalence:  $(SLICE_BUILD)/equivalence.done
+slice-place:        $(SLICE_BUILD)/place.done
+slice-place-checks: $(SLICE_BUILD)/place_checks.done
+
+slice-synth-raised slice-floorplan-raised slice-global-place-raised slice-place-raised:
+	$(MAKE) --no-print-directory $(@:-raised=) SLICE_VARIANT=raised
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+$(SLICE_BUILD)/synth.stamp: FORCE
+	@test -n "$(SLICE_RTL_FILES)" || { echo "no RTL files for cfe_slice"; exit 1; }
+	@$(STAMP) $@ $(SLICE_RTL_FILES) $(SLICE_SDC) tools/synth.tcl $(SLICE_FLOW_FILES) \
+	  --value "$(SLICE_PERIOD) $(SLICE_PARAMS) $(SLICE_LIBS)"
+
+# The RTL is copied first, so that equivalence later compares the netlist
+# with exactly the text that was synthesized.
+SLICE_RTL_COPY = $(addprefix $(SLICE_BUILD)/rtl/,$(SLICE_RTL_FILES))
+
+$(SLICE_BUILD)/synth.done: $(SLICE_BUILD)/synth.stamp
+	rm -rf $(SLICE_BUILD)/synth $(SLICE_BUILD)/rtl
+	mkdir -p $(SLICE_BUILD)/rtl && cp --parents $(SLICE_RTL_FILES) $(SLICE_BUILD)/rtl/
+	@echo "synthesis of cfe_slice at $(SLICE_PERIOD) ps"
+	@export CLK_PERIOD_PS=$(SLICE_PERIOD); \
+	  $(call synthesize,cfe_slice,$(abspath $(SLICE_BUILD)/synth),$(abspath $(SLICE_RTL_COPY)),$(SLICE_PARAMS),$(abspath $(SLICE_SDC)),$(SLICE_LIBS),$(SLICE_LEFS))
+	@$(PYTHON) flow/common/unit_cells.py $(SLICE_NETLIST) $(SLICE_LEFS) >$(SLICE_BUILD)/synth/units.txt
+	cat $(SLICE_BUILD)/synth/units.txt
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Floorplan, scan swap and power grid
+# ---------------------------------------------------------------------------
+
+$(SLICE_BUILD)/floorplan.stamp: $(SLICE_BUILD)/synth.done FORCE
+	@$(STAMP) $@ $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_FLOW_FILES) flow/cfe_slice/floorplan.py \
+	  flow/cfe_slice/pins.tcl flow/cfe_slice/macro_place.tcl flow/cfe_slice/pdn.tcl \
+	  flow/common/scan_swap.tcl --value "$(SLICE_PERIOD) $(LAYOUT_DONT_USE)"
+
+$(SLICE_BUILD)/floorplan.done: $(SLICE_BUILD)/floorplan.stamp
+	@$(PYTHON) flow/cfe_slice/floorplan.py --netlist $(SLICE_NETLIST) --lef $(SLICE_LEFS) \
+	  --utilization $(SLICE_UTILIZATION) --aspect $(SLICE_ASPECT) --margin $(SLICE_CORE_MARGIN) \
+	  --strip $(SLICE_SOUTH_STRIP) --channel $(SLICE_BANK_CHANNEL) --keepout $(SLICE_KEEPOUT) \
+	  --out $(SLICE_FLOORPLAN) --report $(SLICE_BUILD)/floorplan.txt
+	cat $(SLICE_BUILD)/floorplan.txt
+	rm -rf $(SLICE_RESULTS) $(SLICE_REPORTS) $(SLICE_LOGS)
+	@$(call slice_orfs_steps,do-yosys do-1_synth do-floorplan,$(SLICE_BUILD)/floorplan.log)
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Global placement and scan stitch
+# ---------------------------------------------------------------------------
+
+$(SLICE_BUILD)/global_place.stamp: $(SLICE_BUILD)/floorplan.done FORCE
+	@$(STAMP) $@ $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_FLOW_FILES) flow/common/scan_stitch.tcl
+
+$(SLICE_BUILD)/global_place.done: $(SLICE_BUILD)/global_place.stamp
+	@$(call slice_orfs_steps,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(SLICE_BUILD)/global_place.log)
+	@EXPORT_DB=$(SLICE_RESULTS)/3_3_place_gp.odb EXPORT_DEF=$(SLICE_BUILD)/global_place.def \
+	  EXPORT_NETLIST=$(SLICE_BUILD)/global_place.v \
+	  $(call layout_script,$(EXPORT_SCRIPT),$(SLICE_BUILD)/export_global_place.log)
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Checks after global placement
+# ---------------------------------------------------------------------------
+
+# $(call slice_flow_check,SDC,NAME)
+slice_flow_check = CHECK_DB=$(SLICE_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(1) CHECK_LEGAL=0 \
+  CHECK_LIBS='$(SLICE_LIBS)' CHECK_RC=$(PLATFORM_RC) CHECK_REPORT=$(SLICE_BUILD)/checks_$(2).txt \
+  CLK_PERIOD_PS=$(SLICE_PERIOD) $(call layout_script,$(FLOW_CHECKS),$(SLICE_BUILD)/checks_$(2).log)
+
+# $(call slice_floorplan_check,DEF,OPTIONS)
+slice_floorplan_check = $(OPENROAD) -python -exit $(CHECK_FLOORPLAN) --lef $(SLICE_LEFS) $(2) \
+  --def $(1) --floorplan $(SLICE_BUILD)/floorplan.txt --utilization $(SLICE_UTILIZATION) \
+  --keepout $(SLICE_KEEPOUT) --top-layer $(SLICE_TOP_LAYER) --flow-top-layer $(SLICE_TOP_LAYER) \
+  --slvt-max $(SLICE_SLVT_MAX_PCT) --chains $(SLICE_SCAN_CHAINS) --chain-max $(SLICE_SCAN_CHAIN_MAX) \
+  --south 'col_*' 'fac_*' clk rst_n --north 'scan_*' \
+  --macro fakeregfile_128x64:sw:east fakeram7_128x64:se:west \
+  --level cfe_slice --pending signoff/pending
+
+$(SLICE_BUILD)/checks.done: $(SLICE_BUILD)/global_place.done $(FLOW_CHECKS) $(CHECK_FLOORPLAN) $(SLICE_SDC) $(SLICE_SDC_SHIFT)
+	@echo "flow checks of the functional constraints"
+	@$(call slice_flow_check,$(SLICE_SDC),func)
+	@echo "flow checks of the shift constraints"
+	@$(call slice_flow_check,$(SLICE_SDC_SHIFT),shift)
+	@echo "floorplan and scan targets after global placement"
+	@$(call slice_floorplan_check,$(SLICE_BUILD)/global_place.def) 2>&1 | tee $(SLICE_BUILD)/floorplan_check.txt
+	touch $@
+
+$(SLICE_BUILD)/equivalence.done: $(SLICE_BUILD)/global_place.done tools/equivalence.sh tools/remove_ports.py
+	@echo "equivalence of the placed netlist with the RTL"
+	@$(call equivalence,cfe_slice,$(abspath $(SLICE_RTL_COPY)),$(abspath $(SLICE_BUILD)/global_place.v),$(SLICE_BUILD)/equivalence,$(SLICE_LIBS),$(SLICE_BUILD)/synth/stages,clk)
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Placement with timing repair
+# ---------------------------------------------------------------------------
+
+$(SLICE_BUILD)/place.stamp: $(SLICE_BUILD)/global_place.done FORCE
+	@$(STAMP) $@ $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_FLOW_FILES) $(EXPORT_SCRIPT) \
+	  flow/common/timing_report.tcl
+
+$(SLICE_BUILD)/place.done: $(SLICE_BUILD)/place.stamp
+	@$(call slice_orfs_steps,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing,$(SLICE_BUILD)/place.log)
+	@EXPORT_DB=$(SLICE_RESULTS)/3_6_place_repair_timing.odb EXPORT_DEF=$(SLICE_BUILD)/place.def \
+	  EXPORT_NETLIST=$(SLICE_BUILD)/place.v \
+	  $(call layout_script,$(EXPORT_SCRIPT),$(SLICE_BUILD)/export_place.log)
+	@REPORT_DB=$(SLICE_RESULTS)/3_6_place_repair_timing.odb REPORT_SDC=$(SLICE_RESULTS)/3_place.sdc \
+	  REPORT_LIBS='$(SLICE_LIBS)' REPORT_RC=$(PLATFORM_RC) REPORT_DIR=$(SLICE_BUILD)/timing \
+	  $(call layout_script,flow/common/timing_report.tcl,$(SLICE_BUILD)/timing_report.log)
+	cat $(SLICE_BUILD)/timing/summary.txt
+	@PICTURE_LEFS='$(SLICE_LEFS)' PICTURE_DEF=$(SLICE_BUILD)/place.def PICTURE_PNG=$(SLICE_BUILD)/place.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(PICTURE_SCRIPT) >$(SLICE_BUILD)/picture.log 2>&1
+	convert $(SLICE_BUILD)/place.png -colors 8 PNG8:$(SLICE_BUILD)/place.png
+	touch $@
+
+$(SLICE_BUILD)/place_checks.done: $(SLICE_BUILD)/place.done $(CHECK_FLOORPLAN)
+	@echo "floorplan and scan targets after placement"
+	@$(call slice_floorplan_check,$(SLICE_BUILD)/place.def,--legal) 2>&1 | tee $(SLICE_BUILD)/floorplan_check_place.txt
+	touch $@
+
+# ===========================================================================
+# Top level
+# ===========================================================================
+
+-include flow/cfe_top/cfe_top.mk
+
+# ===========================================================================
+# Continuous integration
+# ===========================================================================
+
+# The top level's part comes from flow/cfe_top/cfe_top.mk: its flow
+# checks and its early sign-off run on the DEF that it placed.
+
+SIGNOFF := signoff
+
+.PHONY: ci ci-signoff ci-mutants ci-slice ci-top slice-early versions
+
+ci: ci-signoff ci-slice ci-top ci-mutants
+
+ci-top: top-checks top-early
+
+ci-signoff:
+	$(SIGNOFF) run signoff/cfe_slice.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/cfe_top.toml --only lock,design,bench
+
+ci-mutants: ci-signoff
+	$(SIGNOFF) run signoff/cfe_slice.toml --only mutants
+	$(SIGNOFF) run signoff/cfe_top.toml --only mutants
+
+ci-slice: slice-checks slice-equivalence slice-early
+
+slice-early: $(SLICE_BUILD)/early.done
+
+$(SLICE_BUILD)/early.done: $(SLICE_BUILD)/global_place.done $(SLICE_SDC) $(SLICE_SDC_SHIFT) signoff/cfe_slice.toml
+	$(SIGNOFF) run signoff/cfe_slice.toml --early $(SLICE_BUILD)/global_place.def
+	touch $@
+
+versions:
+	$(tool_versions)

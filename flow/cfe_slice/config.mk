@@ -1,0 +1,77 @@
+# ===========================================================================
+# config.mk : flow settings of the slice
+# ===========================================================================
+
+SLICE_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+COMMON_FLOW_DIR := $(abspath $(SLICE_FLOW_DIR)/../common)
+PROJECT_DIR := $(abspath $(SLICE_FLOW_DIR)/../..)
+
+include $(SLICE_FLOW_DIR)/plan.mk
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = cfe_slice
+export DESIGN_NICKNAME = cfe_slice
+
+# ---------------------------------------------------------------------------
+# Netlist, constraints and corners
+# ---------------------------------------------------------------------------
+
+# Synthesis runs ahead of the flow, which takes its netlist as it stands.
+export SYNTH_NETLIST_FILES = $(SLICE_NETLIST)
+export SDC_FILE            = $(PROJECT_DIR)/constraints/cfe_slice.func.sdc
+export CLK_PERIOD_PS      ?= 1017.25
+export SCAN_EN_FREE        = 1
+
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+SLICE_MACROS = fakeregfile_128x64 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach name,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(SLICE_MACROS),$(LIB_DIR)/$(name).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# The macros have a typical view only, which serves both corners.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+include $(SLICE_FLOORPLAN_MK)
+
+export SLICE_SOUTH_STRIP SLICE_BANK_CHANNEL
+export SCAN_CHAIN_MAX = $(SLICE_SCAN_CHAIN_MAX)
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = $(SLICE_TOP_LAYER)
+export MIN_CLK_ROUTING_LAYER = M4
+
+export FOOTPRINT_TCL       = $(SLICE_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO    = $(SLICE_KEEPOUT) $(SLICE_KEEPOUT)
+export MACRO_ROWS_HALO_X   = $(SLICE_KEEPOUT)
+export MACRO_ROWS_HALO_Y   = $(SLICE_KEEPOUT)
+export PDN_TCL             = $(SLICE_FLOW_DIR)/pdn.tcl
+
+export PRE_FLOORPLAN_TCL  = $(COMMON_FLOW_DIR)/repair_settings.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.60
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Chains are stitched by location once the first global placement has
+# put every flop in its region.
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_FLOW_DIR)/repair_settings.tcl
+export SKIP_VT_SWAP      = 1
+export TNS_END_PERCENT   = 100
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,69 @@
+# ===========================================================================
+# cfe_slice.toml : sign-off configuration of the slice
+# ===========================================================================
+
+include = "signoff/cfe_slice.limits.toml"
+design  = "designs/cfe_slice.json"
+
+[files]
+synth = "build/cfe_slice/base/synth/netlist.v"
+def   = "build/cfe_slice/base/final.def"
+gds   = "build/cfe_slice/base/final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cfe_slice.func.sdc"]
+vars = { CLK_PERIOD_PS = "1017.25" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cfe_slice.shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+
+# Every slice port runs flop to flop to the top level, and the slice keeps
+# 40% of the period: at least 60% stands outside.
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["func"]
+input_pct  = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 5.0
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 5.0
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sram/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sram/fakeram7_128x64.sv"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched into 8 chains after global placement"
