@@ -2,7 +2,7 @@
 # Makefile : Irbid-CFE implementation and checks
 # ===========================================================================
 
-# Variables shared with flow/cfe_top/cfe_top.mk, which this file includes
+# Variables common to this file and flow/cfe_top/cfe_top.mk, which it includes
 # for the top level's targets (tools/README.rst gives the full list):
 #
 #   BUILD_DIR       build root, a link into the cache, never committed

@@ -51,6 +51,6 @@ What failed
 
 The base placement of an earlier working copy in the same session reached
 -2.2 ps at 1,017.25 ps. The equivalence check of that netlist ended without
-an answer after 10 minutes (eqcheck exit 2), because the RTL files had
+an answer after 10 minutes, because the RTL files had
 changed between synthesis and the check; that is what the copy of the RTL
 now prevents.

@@ -70,7 +70,7 @@ the chains at the specification's limit::
     FAIL  scan chains     8 chains, 1340 to 1344 flops, 10748 scan flops
           chain 0 holds 1344 flops, over 1000
 
-eqcheck proved the netlist after global placement and stitching equal to
+Equivalence checking proved the netlist after global placement and stitching equal to
 the RTL in functional mode (scan_en = 0, 16 reset cycles). ``signoff run
 --early`` on the DEF after global placement passed lock, placement (taps),
 exceptions, constrained and sdc in both modes, with a design description

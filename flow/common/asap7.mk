@@ -1,5 +1,5 @@
 # ===========================================================================
-# asap7.mk : kit views and cell choices shared by both levels
+# asap7.mk : kit views and cell choices of both levels
 # ===========================================================================
 
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7

@@ -4,7 +4,7 @@
 
 # Chains are the scan_in[i] and scan_out[i] ports. SCAN_CHAIN_CLOCKS may
 # give each chain its clock port as "i:clock ..."; without it every chain
-# takes flops of the one clock. The flops of a clock are shared among its
+# takes flops of the one clock. The flops of a clock are split among its
 # chains in stripes of equal count from west to east. A chain runs north
 # to south down the west half of its stripe and back up the east half,
 # so that it starts and ends near its ports on the north edge.
