@@ -220,8 +220,8 @@ fac_ready                 in     one-cycle pulse: request for the next record
 fac_valid                 out    a factor word in this cycle
 fac_data[63:0]            out    the factor word
 scan_en                   in     scan shift enable
-scan_in[7:0]              in     scan chain inputs of the slice
-scan_out[7:0]             out    scan chain outputs of the slice
+scan_in[11:0]             in     scan chain inputs of the slice
+scan_out[11:0]            out    scan chain outputs of the slice
 ========================  =====  ===============================================================
 
 5.1 Column beats and credits
@@ -721,9 +721,10 @@ request, and acts exactly once.
 Flops are replaced by scan flops after the floorplan and stitched by location
 after a first global placement. No chain holds more than 1,000 flops or mixes
 clk and axi_clk flops, and clock gates take ``scan_en`` on their test enable.
-A slice has 8 chains (``scan_in[7:0]``). The top level has N = 40 chains:
-chains 8i to 8i+7 pass straight through to slice i, chains 32 to 38 hold the
-top's own clk flops and chain 39 its axi_clk flops. In the RTL the scan outputs
+A slice has 12 chains (``scan_in[11:0]``), because its 10,748 flops need at
+least 11 chains of 1,000. The top level has N = 56 chains: chains 12i to
+12i+11 pass straight through to slice i, chains 48 to 54 hold the top's own clk
+flops and chain 55 its axi_clk flops. In the RTL the scan outputs
 are driven low; the layout drives them.
 
 11 Memories

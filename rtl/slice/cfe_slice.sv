@@ -17,8 +17,8 @@ module cfe_slice #(
   output logic         fac_valid,
   output logic [63:0]  fac_data,
   input  logic         scan_en,
-  input  logic [7:0]   scan_in,
-  output logic [7:0]   scan_out
+  input  logic [11:0]  scan_in,
+  output logic [11:0]  scan_out
 );
 
   // --------------------------------------------------------------------------
@@ -44,7 +44,7 @@ module cfe_slice #(
   end
 
   // The layout stitches the scan chains.
-  assign scan_out = 8'd0;
+  assign scan_out = 12'd0;
 
   // --------------------------------------------------------------------------
   // Column landing

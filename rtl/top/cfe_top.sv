@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cfe_top #(
-  parameter int SCAN_CHAINS = 40
+  parameter int SCAN_CHAINS = 56
 ) (
   input  logic                   clk,
   input  logic                   axi_clk,
@@ -269,8 +269,8 @@ module cfe_top #(
     .fac_valid  (fac_valid[0]),
     .fac_data   (fac_data[0]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[7:0]),
-    .scan_out   (scan_out[7:0])
+    .scan_in    (scan_in[11:0]),
+    .scan_out   (scan_out[11:0])
   );
 
   cfe_slice u_slice1 (
@@ -286,8 +286,8 @@ module cfe_top #(
     .fac_valid  (fac_valid[1]),
     .fac_data   (fac_data[1]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[15:8]),
-    .scan_out   (scan_out[15:8])
+    .scan_in    (scan_in[23:12]),
+    .scan_out   (scan_out[23:12])
   );
 
   cfe_slice u_slice2 (
@@ -303,8 +303,8 @@ module cfe_top #(
     .fac_valid  (fac_valid[2]),
     .fac_data   (fac_data[2]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[23:16]),
-    .scan_out   (scan_out[23:16])
+    .scan_in    (scan_in[35:24]),
+    .scan_out   (scan_out[35:24])
   );
 
   cfe_slice u_slice3 (
@@ -320,12 +320,12 @@ module cfe_top #(
     .fac_valid  (fac_valid[3]),
     .fac_data   (fac_data[3]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[31:24]),
-    .scan_out   (scan_out[31:24])
+    .scan_in    (scan_in[47:36]),
+    .scan_out   (scan_out[47:36])
   );
 
-  // Chains 32 to 39 belong to the top's own flops and are stitched in layout
-  assign scan_out[SCAN_CHAINS-1:8*SLICES] = '0;
+  // Chains 48 to 55 belong to the top's own flops and are stitched in layout
+  assign scan_out[SCAN_CHAINS-1:12*SLICES] = '0;
 
   // ---------------------------------------------------------------------------
   // Detector side

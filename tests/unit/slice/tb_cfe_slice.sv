@@ -26,7 +26,7 @@ module tb_cfe_slice #(
   logic         fac_ready;
   logic         fac_valid;
   logic [63:0]  fac_data;
-  logic [7:0]   scan_out;
+  logic [11:0]  scan_out;
 
   always #5 clk = ~clk;
 
@@ -45,7 +45,7 @@ module tb_cfe_slice #(
     .fac_valid  (fac_valid),
     .fac_data   (fac_data),
     .scan_en    (1'b0),
-    .scan_in    (8'd0),
+    .scan_in    (12'd0),
     .scan_out   (scan_out)
   );
 
@@ -103,7 +103,7 @@ module tb_cfe_slice #(
       if ($isunknown(col_credit) || $isunknown(fac_valid)) begin
         $error("control output unknown at cycle %0d", cycle);
       end
-      if (scan_out !== 8'd0) begin
+      if (scan_out !== 12'd0) begin
         $error("scan_out is not driven low");
       end
       if (dut.u_factor_banks.reserved > most_reserved) begin

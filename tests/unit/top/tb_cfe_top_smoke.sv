@@ -44,7 +44,7 @@ module tb_cfe_top_smoke;
   logic [1:0]   rresp;
   logic         rvalid;
   logic         rready  = 1'b0;
-  logic [39:0]  scan_out;
+  logic [55:0]  scan_out;
 
   // Every other clk edge is an axi_clk edge, the even ones by the count below
   always #0.5 clk = !clk;
@@ -89,7 +89,7 @@ module tb_cfe_top_smoke;
     .s_axi_rvalid  (rvalid),
     .s_axi_rready  (rready),
     .scan_en       (1'b0),
-    .scan_in       (40'd0),
+    .scan_in       (56'd0),
     .scan_out      (scan_out)
   );
 
