@@ -100,20 +100,23 @@ set_input_delay  {*}$clk_arrival -min 0.0                         [get_ports rst
 set_input_delay  {*}$axi_arrival -max [expr {0.50 * $axi_period}] [get_ports axi_rst_n]
 set_input_delay  {*}$axi_arrival -min 0.0                         [get_ports axi_rst_n]
 
-# Scan chains, chain 39 on axi_clk
+# Scan chains, the last on axi_clk
+set axi_chain    [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set clk_scan_in  {}
 set clk_scan_out {}
-for {set chain 0} {$chain < 39} {incr chain} {
+for {set chain 0} {$chain < $axi_chain} {incr chain} {
     lappend clk_scan_in  "scan_in\[$chain\]"
     lappend clk_scan_out "scan_out\[$chain\]"
 }
 set clk_scan_in  [get_ports [concat scan_en $clk_scan_in]]
 set clk_scan_out [get_ports $clk_scan_out]
+set axi_scan_in  [get_ports "scan_in\[$axi_chain\]"]
+set axi_scan_out [get_ports "scan_out\[$axi_chain\]"]
 set_input_delay  {*}$clk_arrival -max [expr {0.50 * $clk_period}] $clk_scan_in
 set_input_delay  {*}$clk_arrival -min 0.0                         $clk_scan_in
 set_output_delay {*}$clk_arrival -max [expr {0.50 * $clk_period}] $clk_scan_out
 set_output_delay {*}$clk_arrival -min 0.0                         $clk_scan_out
-set_input_delay  {*}$axi_arrival -max [expr {0.50 * $axi_period}] [get_ports {scan_in[39]}]
-set_input_delay  {*}$axi_arrival -min 0.0                         [get_ports {scan_in[39]}]
-set_output_delay {*}$axi_arrival -max [expr {0.50 * $axi_period}] [get_ports {scan_out[39]}]
-set_output_delay {*}$axi_arrival -min 0.0                         [get_ports {scan_out[39]}]
+set_input_delay  {*}$axi_arrival -max [expr {0.50 * $axi_period}] $axi_scan_in
+set_input_delay  {*}$axi_arrival -min 0.0                         $axi_scan_in
+set_output_delay {*}$axi_arrival -max [expr {0.50 * $axi_period}] $axi_scan_out
+set_output_delay {*}$axi_arrival -min 0.0                         $axi_scan_out

@@ -65,8 +65,12 @@ set clk_arrival [at_mean_arrival clk]
 set axi_arrival [at_mean_arrival axi_clk]
 set budget      [expr {0.40 * $shift_period}]
 
+# The last chain holds the axi_clk flops.
+set axi_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set axi_scan  [list "scan_in\[$axi_chain\]" "scan_out\[$axi_chain\]"]
+
 set axi_ports {}
-foreach port [get_ports {s_axi_* axi_rst_n scan_in[39] scan_out[39]}] {
+foreach port [get_ports [concat s_axi_* axi_rst_n $axi_scan]] {
     lappend axi_ports [get_name $port]
 }
 set clk_inputs  {}
@@ -77,8 +81,8 @@ foreach port [all_inputs -no_clocks] {
 foreach port [all_outputs] {
     if {[get_name $port] ni $axi_ports} { lappend clk_outputs $port }
 }
-set axi_inputs  [get_ports -filter "direction == input"  {s_axi_* axi_rst_n scan_in[39]}]
-set axi_outputs [get_ports -filter "direction == output" {s_axi_* scan_out[39]}]
+set axi_inputs  [get_ports -filter "direction == input"  [concat s_axi_* axi_rst_n $axi_scan]]
+set axi_outputs [get_ports -filter "direction == output" [concat s_axi_* $axi_scan]]
 
 # Core clock ports
 set_input_delay  {*}$clk_arrival -max $budget $clk_inputs

@@ -99,7 +99,8 @@ $(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/floorplan.stamp
 # ---------------------------------------------------------------------------
 
 $(TOP_BUILD)/global_place.stamp: $(TOP_BUILD)/floorplan.done FORCE
-	$(STAMP) $@ $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW_FILES) flow/common/scan_stitch.tcl
+	$(STAMP) $@ $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW_FILES) flow/common/scan_stitch.tcl \
+	  flow/cfe_top/post_global_place.tcl
 
 $(TOP_BUILD)/global_place.done: $(TOP_BUILD)/global_place.stamp
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -153,7 +154,8 @@ $(TOP_BUILD)/place.done: $(TOP_BUILD)/place.stamp
 # ---------------------------------------------------------------------------
 
 $(TOP_BUILD)/congestion.done: $(TOP_BUILD)/place.done flow/cfe_top/congestion.tcl flow/cfe_top/congestion.py
-	CONGESTION_DB=$(TOP_RESULTS)/3_place.odb CONGESTION_REPORT=$(TOP_BUILD)/congestion.rpt \
+	CONGESTION_DB=$(TOP_RESULTS)/3_place.odb CONGESTION_RC=$(PLATFORM_RC) \
+	  CONGESTION_REPORT=$(TOP_BUILD)/congestion.rpt \
 	  $(call layout_script,flow/cfe_top/congestion.tcl,$(TOP_BUILD)/congestion.log)
 	$(PYTHON) flow/cfe_top/congestion.py --report $(TOP_BUILD)/congestion.rpt \
 	  --slots $(TOP_BUILD)/floorplan_slots.tcl --slice-lef $(TOP_SLICE_LEF) | tee $(TOP_BUILD)/congestion.txt

@@ -14,7 +14,6 @@ CHANNEL_LIMIT = 12.0           # the specification's
 SLVT_LIMIT = 0.35              # share of the top's cells
 FEED_PITCH_LIMIT = 50.0
 SLICES = [f"u_slice{index}" for index in range(4)]
-TOP_CHAINS = range(32, 40)
 
 # Record fields: name, first bit, width, complex
 RECORD = [("r00", 0, 16, False), ("r11", 16, 16, False), ("r22", 32, 16, False), ("r33", 48, 16, False),
@@ -235,7 +234,19 @@ def pins_in_order(layout, names):
     return [name for _, name in sorted(placed)]
 
 
-def check_pins(layout, checks, row):
+def chain_plan(layout, lef_paths):
+    """Chains of each slice, and all chains of the top."""
+    per_slice = 0
+    for path in lef_paths:
+        text = Path(path).read_text()
+        found = re.search(r"MACRO\s+cfe_slice\b(.*?)END\s+cfe_slice", text, re.S)
+        if found:
+            per_slice = len(re.findall(r"PIN\s+scan_in\[\d+\]", found.group(1)))
+    total = sum(1 for name in layout.pins if name.startswith("scan_in["))
+    return per_slice, total
+
+
+def check_pins(layout, checks, row, per_slice, total):
     die = layout.die
     middle = (die[0] + die[2]) / 2
     south = lambda name: abs(layout.pins[name]["y"] - die[1]) < 1.0
@@ -277,11 +288,13 @@ def check_pins(layout, checks, row):
                       f"{name} on the north edge within 10 um of the u_slice1-u_slice2 channel")
 
     for index, x in enumerate(row["x"]):
-        chains = [f"scan_{side}[{chain}]" for chain in range(8 * index, 8 * index + 8) for side in ("in", "out")]
-        checks.expect(all(name in layout.pins and north(name) and x <= layout.pins[name]["x"] <= x + row["width"]
-                          for name in chains), f"chains {8 * index} to {8 * index + 7} above u_slice{index}")
-    own = [f"scan_{side}[{chain}]" for chain in TOP_CHAINS for side in ("in", "out")]
-    checks.expect(all(name in layout.pins and north(name) for name in own), "chains 32 to 39 on the north edge")
+        first, last = per_slice * index, per_slice * index + per_slice - 1
+        chains = [f"scan_{side}[{chain}]" for chain in range(first, last + 1) for side in ("in", "out")]
+        checks.expect(per_slice > 0 and all(name in layout.pins and north(name) and x <= layout.pins[name]["x"] <= x + row["width"]
+                                            for name in chains), f"chains {first} to {last} above u_slice{index}")
+    own = [f"scan_{side}[{chain}]" for chain in range(4 * per_slice, total) for side in ("in", "out")]
+    checks.expect(bool(own) and all(name in layout.pins and north(name) for name in own),
+                  f"chains {4 * per_slice} to {total - 1} on the north edge")
 
 
 def check_cells(layout, checks):
@@ -335,7 +348,7 @@ def check_keepouts(layout, checks, lef_paths, keepout=2.0):
     checks.expect(not inside, f"no row within {keepout} um of the {len(macros)} macros ({len(inside)} rows)")
 
 
-def check_chains(layout, checks, chain_max=1000):
+def check_chains(layout, checks, per_slice, total, chain_max=1000):
     masters = {name: item["master"] for name, item in layout.components.items()}
     terminal_net = {}
     for net, terminals in layout.nets.items():
@@ -378,15 +391,15 @@ def check_chains(layout, checks, chain_max=1000):
 
     flops = {name for name, master in masters.items() if master.startswith("SDF")}
     chained = set()
-    for chain in range(40):
+    for chain in range(total):
         start = layout.port_nets.get(f"scan_in[{chain}]")
         if start is None:
             checks.expect(False, f"chain {chain}: scan_in[{chain}] open")
             continue
         following = next_stage(start)
-        if chain < 32:
-            slice_pin = f"u_slice{chain // 8}/scan_in[{chain % 8}]"
-            out_net = terminal_net.get((f"u_slice{chain // 8}", f"scan_out[{chain % 8}]"))
+        if chain < 4 * per_slice:
+            slice_pin = f"u_slice{chain // per_slice}/scan_in[{chain % per_slice}]"
+            out_net = terminal_net.get((f"u_slice{chain // per_slice}", f"scan_out[{chain % per_slice}]"))
             ends = next_stage(out_net) if out_net else []
             checks.expect(following == [("slice", slice_pin)] and ends == [("port", f"scan_out[{chain}]")],
                           f"chain {chain} runs through {slice_pin}")
@@ -408,7 +421,7 @@ def check_chains(layout, checks, chain_max=1000):
                 clocks.add(clock_root(inst))
                 out = terminal_net.get((inst, "QN"))
                 following = next_stage(out) if out else []
-        wanted = "axi_clk" if chain == 39 else "clk"
+        wanted = "axi_clk" if chain == total - 1 else "clk"
         checks.expect(fault is None and 0 < len(members) <= chain_max and clocks == {wanted},
                       f"chain {chain}: {len(members)} flops on {', '.join(sorted(map(str, clocks))) or 'no clock'}"
                       + (f", {fault}" if fault else ""))
@@ -446,20 +459,21 @@ def main():
     if layout.die is None or slice_size is None:
         sys.exit("check_floorplan.py: no die in the DEF or no cfe_slice in the LEF files")
 
+    per_slice, total = chain_plan(layout, args.lef)
     print("Outline and slices")
     row = check_outline(layout, checks, slice_size)
     if row:
         print("SRAMs")
         check_srams(layout, checks, row, args.lef)
         print("Pins")
-        check_pins(layout, checks, row)
+        check_pins(layout, checks, row, per_slice, total)
         print("Keep-outs")
         check_keepouts(layout, checks, args.lef)
     print("Cells")
     check_cells(layout, checks)
     if args.chains:
         print("Scan")
-        check_chains(layout, checks)
+        check_chains(layout, checks, per_slice, total)
     print("Feed points")
     check_feed_points(layout, checks, args.sources)
 

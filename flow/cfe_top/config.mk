@@ -61,10 +61,9 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # The top's own chains are stitched by location after global placement.
-# Chains 0 to 31 pass through to the slices in the RTL and stay as they are.
-export POST_GLOBAL_PLACE_TCL  = $(CFE_ROOT)/flow/common/scan_stitch.tcl
-export SCAN_CHAIN_CLOCKS      = 32:clk 33:clk 34:clk 35:clk 36:clk 37:clk 38:clk 39:axi_clk
+export POST_GLOBAL_PLACE_TCL  = $(CFE_ROOT)/flow/cfe_top/post_global_place.tcl
 export SCAN_CHAIN_MAX         = 1000
+export CFE_ROOT
 export SKIP_REPORT_METRICS    = 1
 
 # Setup repair once the cells are legal, before the tree

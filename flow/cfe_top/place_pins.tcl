@@ -57,6 +57,16 @@ proc place_pin_row {names edge span} {
     puts "place_pins: [llength $names] pins on the $edge edge from $start to $end um"
 }
 
+# Chains: each slice passes its own through, and the top's own follow,
+# the last of them on axi_clk.
+set slice_chains 0
+foreach mterm [[[ord::get_db] findMaster cfe_slice] getMTerms] {
+    if {[string match {scan_in\[*\]} [$mterm getName]]} { incr slice_chains }
+}
+set chains    [bus_width scan_in]
+set axi_chain [expr {$chains - 1}]
+set top_chain [expr {4 * $slice_chains}]
+
 # ---------------------------------------------------------------------------
 # Estimator link, south edge, west half
 # ---------------------------------------------------------------------------
@@ -108,7 +118,7 @@ place_pin_row $detector south $cfe_det_span
 # AXI4-Lite slave and its clock, north edge above the west column
 # ---------------------------------------------------------------------------
 
-set axi {axi_clk axi_rst_n scan_in[39] scan_out[39]}
+set axi [list axi_clk axi_rst_n "scan_in\[$axi_chain\]" "scan_out\[$axi_chain\]"]
 foreach {name width} {
     s_axi_awaddr 12  s_axi_awvalid 0  s_axi_awready 0
     s_axi_wdata 32   s_axi_wstrb 4    s_axi_wvalid 0   s_axi_wready 0
@@ -125,8 +135,10 @@ place_pin_row $axi north $cfe_axi_span
 # ---------------------------------------------------------------------------
 
 # clk stands at the centre of the span, above the channel that the tree's
-# trunk runs down.
-set control [concat [bits scan_in 32 38] scan_en clk rst_n [bits scan_out 32 38]]
+# trunk runs down, with as many chain pins on either side.
+set last_clk_chain [expr {$axi_chain - 1}]
+set control [concat [bits scan_in $top_chain $last_clk_chain] scan_en clk rst_n \
+    [bits scan_out $top_chain $last_clk_chain]]
 place_pin_row $control north $cfe_control_span
 
 # ---------------------------------------------------------------------------
@@ -134,11 +146,12 @@ place_pin_row $control north $cfe_control_span
 # ---------------------------------------------------------------------------
 
 foreach span $cfe_scan_spans slice {0 1 2 3} {
-    set chains {}
-    for {set chain [expr {8 * $slice}]} {$chain < 8 * $slice + 8} {incr chain} {
-        lappend chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+    set pins {}
+    set first [expr {$slice_chains * $slice}]
+    for {set chain $first} {$chain < $first + $slice_chains} {incr chain} {
+        lappend pins "scan_in\[$chain\]" "scan_out\[$chain\]"
     }
-    place_pin_row $chains north $span
+    place_pin_row $pins north $span
 }
 
 # ---------------------------------------------------------------------------
