@@ -1,0 +1,63 @@
+// ============================================================================
+// cfe_stream_check.sv : valid/ready protocol checker
+// ============================================================================
+
+module cfe_stream_check #(
+  parameter int    WIDTH = 256,
+  parameter string NAME  = "stream"
+) (
+  input  logic             clk,
+  input  logic             hold_enable,
+  input  logic             known_enable,
+  input  logic             valid,
+  input  logic             ready,
+  input  logic [WIDTH-1:0] data,
+  output int               errors
+);
+
+  logic             last_valid;
+  logic             last_ready;
+  logic             last_hold_enable;
+  logic [WIDTH-1:0] last_data;
+
+  initial begin
+    errors           = 0;
+    last_valid       = 1'b0;
+    last_ready       = 1'b0;
+    last_hold_enable = 1'b0;
+    last_data        = '0;
+  end
+
+  // hold_enable is low on an edge where the source's reset is sampled, so a
+  // reset may drop valid without a transfer on the edge that follows.
+  always @(posedge clk) begin
+
+    // Valid and data held until the transfer
+    if (last_hold_enable && last_valid && !last_ready) begin
+      if (valid !== 1'b1) begin
+        errors++;
+        $display("ERROR: %s: valid fell without a transfer at %0t", NAME, $time);
+      end else if (data !== last_data) begin
+        errors++;
+        $display("ERROR: %s: data changed while valid and not ready at %0t", NAME, $time);
+      end
+    end
+
+    // Known control after reset
+    if (known_enable) begin
+      if ($isunknown(valid) || $isunknown(ready)) begin
+        errors++;
+        $display("ERROR: %s: valid or ready unknown at %0t", NAME, $time);
+      end else if (valid && $isunknown(data)) begin
+        errors++;
+        $display("ERROR: %s: data unknown while valid at %0t", NAME, $time);
+      end
+    end
+
+    last_valid       = valid;
+    last_ready       = ready;
+    last_hold_enable = hold_enable;
+    last_data        = data;
+  end
+
+endmodule
