@@ -20,6 +20,10 @@ Run   Record                      Stage              Period (ps)  WNS (ps)    TN
 002   002_slice_raised_trial.rst  placement          986.43       -51.9       -36,028.8  11.3        --     6,231
 003   003_slice_place_base.rst    placement          1,017.25     60.9        0.0        11.3        --     7,156
 004   004_slice_place_raised.rst  placement          986.43       61.4        0.0        11.2        --     7,185
+005a  005_top_south_strip.rst     global route       1,017.25     95.2        0.0        -7.0        --     2,861
+005b  005_top_south_strip.rst     global route       1,017.25     127.5       0.0        -7.3        --     2,813
+005c  005_top_south_strip.rst     global route       1,017.25     111.0       0.0        -7.0        --     2,853
+006   006_top_place_base.rst      global route       1,017.25     146.1       0.0        -7.3        --     2,858
 ====  ==========================  =================  ===========  ==========  =========  ==========  =====  =========
 
 Global placement ended each placement run at an overflow of 0.10, the

@@ -31,6 +31,27 @@ TOP_SLICE_LEF      ?= $(TOP_SLICE_VIEWS)/cfe_slice.lef
 TOP_SLICE_SLOW_LIB ?= $(TOP_SLICE_VIEWS)/cfe_slice_slow.lib
 TOP_SLICE_FAST_LIB ?= $(TOP_SLICE_VIEWS)/cfe_slice_fast.lib
 
+# Until the slice flow writes its abstract, top-slice-views writes one from
+# the slice's placed database into the top's build folder; pass
+# TOP_SLICE_VIEWS=$(TOP_WORK)/slice_views to use it.
+TOP_OWN_VIEWS := $(TOP_WORK)/slice_views
+SLICE_MACRO_LIBS = $(call macro_libs,fakeregfile_128x64 fakeram7_128x64)
+
+# $(call top_slice_view,CORNER,STD_LIBS,LEF)
+top_slice_view = VIEW_CORNER=$(1) VIEW_LIBS='$(2) $(SLICE_MACRO_LIBS)' VIEW_DB=$(SLICE_RESULTS)/3_place.odb \
+  VIEW_SDC=$(TOP_OWN_VIEWS)/cfe_slice.view.sdc VIEW_RC=$(PLATFORM_RC) CLK_PERIOD_PS=$(SLICE_PERIOD) \
+  VIEW_LIB=$(TOP_OWN_VIEWS)/cfe_slice_$(1).lib VIEW_LEF=$(3) \
+  $(call layout_script,flow/cfe_top/slice_view.tcl,$(TOP_OWN_VIEWS)/view_$(1).log)
+
+.PHONY: top-slice-views
+top-slice-views: PNR_THREADS := $(TOP_THREADS)
+top-slice-views: $(SLICE_RESULTS)/3_place.odb flow/cfe_top/slice_view.tcl $(SLICE_SDC)
+	mkdir -p $(TOP_OWN_VIEWS)
+	grep -v set_driving_cell $(SLICE_SDC) >$(TOP_OWN_VIEWS)/cfe_slice.view.sdc
+	$(call top_slice_view,slow,$(SLOW_STD_LIBS),$(TOP_OWN_VIEWS)/cfe_slice.lef)
+	$(call top_slice_view,typical,$(call std_libs,TT),)
+	$(call top_slice_view,fast,$(FAST_STD_LIBS),)
+
 TOP_LIBS      := $(SLOW_STD_LIBS) $(call macro_libs,$(TOP_SRAMS)) $(TOP_SLICE_SLOW_LIB)
 TOP_MACRO_LEF := $(call macro_lefs,$(TOP_SRAMS)) $(TOP_SLICE_LEF)
 TOP_LEFS      := $(TECH_LEF_FILE) $(STD_LEF_FILES) $(TOP_MACRO_LEF)
@@ -139,11 +160,15 @@ $(TOP_BUILD)/checks.done: $(TOP_BUILD)/global_place.done $(FLOW_CHECKS) flow/cfe
 # ---------------------------------------------------------------------------
 
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/global_place.done FORCE
-	$(STAMP) $@ $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_FLOW_FILES) flow/cfe_top/post_detail_place.tcl
+	$(STAMP) $@ $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_FLOW_FILES) flow/cfe_top/post_detail_place.tcl \
+	  flow/common/timing_report.tcl
 
 $(TOP_BUILD)/place.done: $(TOP_BUILD)/place.stamp
 	$(TOP_ORFS) CFE_TOP_PLACED_DEF=$(abspath $(TOP_BUILD)/place.def) \
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	REPORT_DB=$(TOP_RESULTS)/3_place.odb REPORT_SDC=$(TOP_RESULTS)/3_place.sdc \
+	  REPORT_LIBS='$(TOP_LIBS)' REPORT_RC=$(PLATFORM_RC) REPORT_DIR=$(TOP_BUILD)/timing \
+	  $(call layout_script,flow/common/timing_report.tcl,$(TOP_BUILD)/timing_report.log)
 	$(call top_floorplan_check,$(TOP_BUILD)/place.def) 2>&1 | tee $(TOP_BUILD)/floorplan_check_place.txt
 	PICTURE_LEFS='$(TOP_LEFS)' PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_PNG=$(TOP_BUILD)/place.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(PICTURE_SCRIPT) >$(TOP_BUILD)/picture.log 2>&1

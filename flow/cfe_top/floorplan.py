@@ -22,7 +22,7 @@ NORTH_MARGIN = 6.0             # east-west top routing above the slices
 # The output banks fill 28 um of the south strip's height and block M1 to
 # M4 there, so the strip is 46 um high: the buses to the slices and banks
 # cross the banks on M6 and run in the band between them and the slices.
-SOUTH_STRIP = 46             # ports, distributor, drain, output banks
+SOUTH_STRIP = 46.0             # ports, distributor, drain, output banks
 WEST_COLUMN = 16.0             # AXI4-Lite slave and noise RAM
 EAST_MARGIN = 5.0
 CORE_INSET = 1.08              # four rows, twenty sites
