@@ -103,15 +103,14 @@ half). The north margin, the west column and the channels have none::
 Sign-off check
 --------------
 
-``signoff run --early`` on the placed DEF passed lock, placement (taps),
-exceptions, constrained and sdc in both modes, with a design description
-written into the build folder for the trial, since ``designs/cfe_top.json``
-is not yet in the repository::
+``make top-early`` (``signoff run --early`` on the placed DEF, with the
+slice views of this run) passed lock, placement (taps), exceptions,
+constrained and sdc in both modes::
 
     PASS  placement    2 of 2 items passed, 6 s
-    PASS  exceptions   3 of 3 items passed, 40 s
-    PASS  constrained  19 of 19 items passed, 40 s
-    PASS  sdc          21 of 21 items passed, 41 s
+    PASS  exceptions   3 of 3 items passed, 46 s
+    PASS  constrained  19 of 19 items passed, 46 s
+    PASS  sdc          21 of 21 items passed, 47 s
 
 ``check_floorplan.py`` was seen to fail on a copy of a placed DEF with
 two estimator pins swapped and a slice moved 3 um east ("estimator pins

@@ -42,6 +42,15 @@ model = ["sram/fakeregfile_64x64.sv"]
 name  = "fakeram7_256x32"
 model = ["sram/fakeram7_256x32.sv"]
 
+# The slice's own SRAMs, which a hardened block's macros need at both levels
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sram/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sram/fakeram7_128x64.sv"]
+
 # Each corner's view comes from a session with that corner alone.
 [[macro]]
 name = "cfe_slice"
@@ -57,7 +66,7 @@ lib  = { slow = "$slice_views/cfe_slice_slow.lib", typical = "$slice_views/cfe_s
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the top's flops are swapped to scan flops and stitched into chains 32 to 39 after placement"
+reason = "flops are swapped to scan flops after the floorplan, and the top's own chains, which follow the slices', are stitched after global placement"
 
 # ---------------------------------------------------------------------------
 # Feed points

@@ -191,4 +191,4 @@ $(TOP_BUILD)/congestion.done: $(TOP_BUILD)/place.done flow/cfe_top/congestion.tc
 # ---------------------------------------------------------------------------
 
 top-early: $(TOP_BUILD)/place.done
-	signoff run signoff/cfe_top.toml --early $(TOP_BUILD)/place.def
+	signoff run signoff/cfe_top.toml --early $(TOP_BUILD)/place.def -D slice_views=$(TOP_SLICE_VIEWS)
