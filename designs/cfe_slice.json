@@ -43,6 +43,8 @@
       "rtl/top/cfe_reset_ctrl.sv",
       "rtl/top/cfe_status.sv",
       "rtl/top/cfe_top.sv",
+      "sram/fakeregfile_64x64.sv",
+      "sram/fakeram7_256x32.sv",
       "tb/cfe_tb_pkg.sv",
       "tb/cfe_stream_check.sv",
       "tb/cfe_axi_check.sv",

@@ -25,6 +25,11 @@ module cfe_axi_check
 );
 
   logic        last_reset_free;
+  logic        last_awvalid;
+  logic        last_wvalid;
+  logic        last_arvalid;
+  logic        last_awready;
+  logic        last_arready;
   logic        last_bvalid;
   logic        last_bready;
   logic [1:0]  last_bresp;
@@ -38,6 +43,11 @@ module cfe_axi_check
   initial begin
     errors          = 0;
     last_reset_free = 1'b0;
+    last_awvalid    = 1'b0;
+    last_wvalid     = 1'b0;
+    last_arvalid    = 1'b0;
+    last_awready    = 1'b0;
+    last_arready    = 1'b0;
     last_bvalid     = 1'b0;
     last_bready     = 1'b0;
     last_bresp      = '0;
@@ -49,10 +59,10 @@ module cfe_axi_check
     read_pending    = 1'b0;
   end
 
-  task automatic report(input string text);
+  function automatic void report(input string text);
     errors++;
     $display("ERROR: axi: %s at %0t", text, $time);
-  endtask
+  endfunction
 
   always @(posedge axi_clk) begin
     logic write_taken;
@@ -63,63 +73,62 @@ module cfe_axi_check
     read_taken    = arvalid && arready;
     response_done = (bvalid && bready) || (rvalid && rready);
 
-    // Known control after reset
     if (known_enable) begin
-      if ($isunknown({awready, wready, arready, bvalid, rvalid})) begin
-        report("ready or response valid unknown");
+
+      // Known control after reset
+      control_known: assert (!$isunknown({awready, wready, arready, bvalid, rvalid}))
+        else report("ready or response valid unknown");
+      bresp_known: assert (bvalid !== 1'b1 || !$isunknown(bresp))
+        else report("bresp unknown while bvalid");
+      rdata_known: assert (rvalid !== 1'b1 || !$isunknown({rresp, rdata}))
+        else report("rdata or rresp unknown while rvalid");
+
+      // Readies for one cycle, after the valids were seen, the write's
+      // two together
+      write_together: assert ((awvalid && awready) === (wvalid && wready))
+        else report("write address and write data handshakes apart");
+      write_ready_after_valid: assert (awready !== 1'b1 || (last_awvalid && last_wvalid))
+        else report("awready without both write valids on the edge before");
+      read_ready_after_valid: assert (arready !== 1'b1 || last_arvalid)
+        else report("arready without arvalid on the edge before");
+      ready_one_cycle: assert (!(awready === 1'b1 && last_awready) && !(arready === 1'b1 && last_arready))
+        else report("ready high on two edges in a row");
+
+      // Write first when both are presented
+      write_first: assert (!(read_taken && awvalid && wvalid))
+        else report("read taken while a write was presented");
+
+      // Responses held until taken
+      if (last_reset_free && last_bvalid && !last_bready) begin
+        bresp_held: assert (bvalid === 1'b1 && bresp === last_bresp)
+          else report("write response dropped or changed before bready");
       end
-      if (bvalid === 1'b1 && $isunknown(bresp)) begin
-        report("bresp unknown while bvalid");
+      if (last_reset_free && last_rvalid && !last_rready) begin
+        rresp_held: assert (rvalid === 1'b1 && rresp === last_rresp && rdata === last_rdata)
+          else report("read response dropped or changed before rready");
       end
-      if (rvalid === 1'b1 && $isunknown({rresp, rdata})) begin
-        report("rdata or rresp unknown while rvalid");
+
+      // Response codes
+      bresp_code: assert (bvalid !== 1'b1 || bresp === RESP_OKAY || bresp === RESP_SLVERR)
+        else report($sformatf("bresp %b is neither OKAY nor SLVERR", bresp));
+      rresp_code: assert (rvalid !== 1'b1 || rresp === RESP_OKAY || rresp === RESP_SLVERR)
+        else report($sformatf("rresp %b is neither OKAY nor SLVERR", rresp));
+
+      // One access at a time, and a response only for an access
+      if (axi_rst_n) begin
+        write_response_owed: assert (bvalid !== 1'b1 || write_pending)
+          else report("bvalid without an accepted write");
+        read_response_owed: assert (rvalid !== 1'b1 || read_pending)
+          else report("rvalid without an accepted read");
+        one_access: assert (!((write_taken || read_taken) && (write_pending || read_pending) && !response_done))
+          else report("access accepted while another is open");
+        one_kind: assert (!(write_taken && read_taken))
+          else report("write and read accepted on one edge");
       end
     end
 
-    // Write address and data taken together
-    if ((awvalid && awready) !== (wvalid && wready)) begin
-      report("write address and write data handshakes apart");
-    end
-
-    // Write first when both are presented
-    if (read_taken && awvalid && wvalid) begin
-      report("read taken while a write was presented");
-    end
-
-    // Responses held until taken
-    if (last_reset_free && last_bvalid && !last_bready) begin
-      if (bvalid !== 1'b1 || bresp !== last_bresp) begin
-        report("write response dropped or changed before bready");
-      end
-    end
-    if (last_reset_free && last_rvalid && !last_rready) begin
-      if (rvalid !== 1'b1 || rresp !== last_rresp || rdata !== last_rdata) begin
-        report("read response dropped or changed before rready");
-      end
-    end
-
-    // Response codes
-    if (bvalid === 1'b1 && bresp !== RESP_OKAY && bresp !== RESP_SLVERR) begin
-      report($sformatf("bresp %b is neither OKAY nor SLVERR", bresp));
-    end
-    if (rvalid === 1'b1 && rresp !== RESP_OKAY && rresp !== RESP_SLVERR) begin
-      report($sformatf("rresp %b is neither OKAY nor SLVERR", rresp));
-    end
-
-    // One access at a time, and a response only for an access
+    // Open accesses; axi_rst_n discards every response
     if (axi_rst_n) begin
-      if (bvalid === 1'b1 && !write_pending) begin
-        report("bvalid without an accepted write");
-      end
-      if (rvalid === 1'b1 && !read_pending) begin
-        report("rvalid without an accepted read");
-      end
-      if ((write_taken || read_taken) && (write_pending || read_pending) && !response_done) begin
-        report("access accepted while another is open");
-      end
-      if (write_taken && read_taken) begin
-        report("write and read accepted on one edge");
-      end
       if (bvalid && bready) begin
         write_pending = 1'b0;
       end
@@ -138,6 +147,11 @@ module cfe_axi_check
     end
 
     last_reset_free = axi_rst_n;
+    last_awvalid    = awvalid;
+    last_wvalid     = wvalid;
+    last_arvalid    = arvalid;
+    last_awready    = awready === 1'b1;
+    last_arready    = arready === 1'b1;
     last_bvalid     = bvalid;
     last_bready     = bready;
     last_bresp      = bresp;

@@ -28,30 +28,29 @@ module cfe_stream_check #(
     last_data        = '0;
   end
 
+  function automatic void report(input string text);
+    errors++;
+    $display("ERROR: %s: %s at %0t", NAME, text, $time);
+  endfunction
+
   // hold_enable is low on an edge where the source's reset is sampled, so a
   // reset may drop valid without a transfer on the edge that follows.
   always @(posedge clk) begin
 
     // Valid and data held until the transfer
     if (last_hold_enable && last_valid && !last_ready) begin
-      if (valid !== 1'b1) begin
-        errors++;
-        $display("ERROR: %s: valid fell without a transfer at %0t", NAME, $time);
-      end else if (data !== last_data) begin
-        errors++;
-        $display("ERROR: %s: data changed while valid and not ready at %0t", NAME, $time);
-      end
+      valid_held: assert (valid === 1'b1)
+        else report("valid fell without a transfer");
+      data_held: assert (valid !== 1'b1 || data === last_data)
+        else report("data changed while valid and not ready");
     end
 
     // Known control after reset
     if (known_enable) begin
-      if ($isunknown(valid) || $isunknown(ready)) begin
-        errors++;
-        $display("ERROR: %s: valid or ready unknown at %0t", NAME, $time);
-      end else if (valid && $isunknown(data)) begin
-        errors++;
-        $display("ERROR: %s: data unknown while valid at %0t", NAME, $time);
-      end
+      control_known: assert (!$isunknown({valid, ready}))
+        else report("valid or ready unknown");
+      data_known: assert (valid !== 1'b1 || !$isunknown(data))
+        else report("data unknown while valid");
     end
 
     last_valid       = valid;

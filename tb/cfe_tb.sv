@@ -185,12 +185,18 @@ module cfe_tb;
   // ==========================================================================
   int error_count = 0;
 
+  // A failing run also ends in $fatal, so that a simulator's exit code
+  // shows it
+  function automatic void stop_failed(input string text);
+    $display("BENCH FAIL: %s", text);
+    $fatal(1, "BENCH FAIL: %s", text);
+  endfunction
+
   function automatic void error(input string text);
     error_count++;
     $display("ERROR: edge %0d: %s", clk_edge, text);
     if (error_count >= 40) begin
-      $display("BENCH FAIL: %0d errors, stopped", error_count);
-      $finish;
+      stop_failed($sformatf("%0d errors, stopped", error_count));
     end
   endfunction
 
@@ -552,6 +558,9 @@ module cfe_tb;
   bit axi_assert_now      = 1'b0;
   int core_resets         = 0;
   int axi_resets          = 0;
+  int core_first_beats    = 0;
+  int core_first_accesses = 0;
+  int axi_first_accesses  = 0;
 
   // Reset drive: edge 0 is the first edge that samples the reset low
   bit drive_rst_n         = 1'b0;
@@ -1066,8 +1075,12 @@ module cfe_tb;
                  && last_response_edge <= clk_edge - 4
                  && ((write_presenting && write_since <= clk_edge - 4 && write_data_wait == 0)
                      || (read_presenting && read_since <= clk_edge - 4));
-    if (first_edge && !write_taken && !read_taken) begin
-      error("no AXI4-Lite handshake on the first edge allowed after a reset");
+    if (first_edge) begin
+      if (!write_taken && !read_taken) begin
+        error("no AXI4-Lite handshake on the first edge allowed after a reset");
+      end
+      if (clk_edge == core_axi_first()) core_first_accesses++;
+      if (clk_edge == axi_axi_first()) axi_first_accesses++;
     end
 
     // Acceptance
@@ -1228,8 +1241,12 @@ module cfe_tb;
       end
     end
     if (!core_low && core_release_edge > core_assert_edge
-        && clk_edge == core_release_edge + core_release_phase + 9 && est_ready !== 1'b1) begin
-      error("est_ready not high on edge p + 9 after rst_n was released");
+        && clk_edge == core_release_edge + core_release_phase + 9) begin
+      if (est_ready !== 1'b1) begin
+        error("est_ready not high on edge p + 9 after rst_n was released");
+      end else if (est_valid) begin
+        core_first_beats++;
+      end
     end
   endfunction
 
@@ -1262,8 +1279,7 @@ module cfe_tb;
     end
     if (clk_edge > watchdog_edges) begin
       error($sformatf("watchdog: test %s still running after %0d edges", test_name, clk_edge));
-      $display("BENCH FAIL");
-      $finish;
+      stop_failed("watchdog");
     end
     if (judge) begin
       monitor_detector();
@@ -1476,6 +1492,25 @@ module cfe_tb;
     $display("NOTE: edge %0d: registers checked after %s", clk_edge, what);
     read_registers(1'b1);
   endtask
+
+  task automatic wait_core_low(input int limit = 20000);
+    int start = clk_edge;
+    while (!core_low && clk_edge - start < limit) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Each reset test must have met a transfer held through a reset
+  function automatic void require_first_transfers(input string what, input bit core, input bit axi);
+    $display("NOTE: %s: %0d beats and %0d accesses taken on the first edge after rst_n, %0d accesses after axi_rst_n",
+             what, core_first_beats, core_first_accesses, axi_first_accesses);
+    if (core && (core_first_beats == 0 || core_first_accesses == 0)) begin
+      error($sformatf("%s: no beat and access held through a core reset", what));
+    end
+    if (axi && axi_first_accesses == 0) begin
+      error($sformatf("%s: no access held through an AXI4-Lite reset", what));
+    end
+  endfunction
 
   task automatic core_reset(input int length = 16, input int phase = -1);
     int edge_zero = clk_edge + 2;
@@ -1731,9 +1766,10 @@ module cfe_tb;
       run.reset_length = 16 + random_below(9);
       push_run(run);
       push_pool(8);
-      // Reads presented during the reset are taken on the first allowed edge
-      wait_edges(random_below(30));
-      void'(post_access(make_access(1'b0, ADDR_RECORD_COUNT, '0, 4'h0)));
+      // A read presented during the reset is taken on the first edge allowed
+      wait_core_low();
+      wait_edges(random_below(8));
+      void'(post_read(round % 2 == 0 ? ADDR_RECORD_COUNT : ADDR_NOISE));
       det_ready_percent = 100;
       wait_idle($sformatf("reset round %0d", round));
       check_registers($sformatf("reset round %0d", round));
@@ -1743,6 +1779,7 @@ module cfe_tb;
         error($sformatf("resets: no reset met a subcarrier at beat offset %0d", offset));
       end
     end
+    require_first_transfers("resets", 1'b1, 1'b0);
     $display("FIGURE records_lost_in_resets %0d", records_lost);
   endtask
 
@@ -1821,10 +1858,12 @@ module cfe_tb;
       int assert_phase  = round % 2;
       int release_phase = (round / 2) % 2;
       int length        = 16 + random_below(4) * 2 + (assert_phase != release_phase);
-      push_pool(40);
+      // Enough cases to keep est_valid high through the reset, when the
+      // empty slices take a beat in every cycle
+      push_pool(200 - est_queue.size());
       wait_edges(100 + random_below(200));
-      if (!est_presenting) begin
-        wait_edges(1);
+      if (est_queue.size() == 0 || !write_presenting || !read_presenting) begin
+        error($sformatf("bench: a valid was low when the reset started (beats %0d, write %b, read %b)", est_queue.size(), write_presenting, read_presenting));
       end
       core_reset(length, assert_phase);
       if (core_release_phase != release_phase) begin
@@ -1836,6 +1875,9 @@ module cfe_tb;
     axi_fill_reads  = 1'b0;
     axi_eager       = 1'b0;
     wait_idle("reset phases");
+    require_first_transfers("reset phases", 1'b1, 1'b0);
+    push_pool(40);
+    wait_idle("traffic after the reset phases");
     check_registers("reset phases");
     check_noise_table();
   endtask
@@ -1913,6 +1955,7 @@ module cfe_tb;
     wait_idle("both resets");
     check_registers("both resets");
     check_noise_table();
+    require_first_transfers("minimum resets", 1'b1, 1'b1);
   endtask
 
   // ==========================================================================
@@ -2231,11 +2274,10 @@ module cfe_tb;
     error_count += estimator_check_errors + detector_check_errors + axi_check_errors;
     $display("NOTE: test %s: %0d edges, %0d records, %0d beats, %0d accesses, %0d core and %0d AXI4-Lite resets",
              test_name, clk_edge, records_seen, est_transfers, axi_accepts, core_resets, axi_resets);
-    if (error_count == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL: %0d errors", error_count);
+    if (error_count != 0) begin
+      stop_failed($sformatf("%0d errors", error_count));
     end
+    $display("BENCH PASS");
     $finish;
   end
 
