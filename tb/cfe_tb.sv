@@ -1521,11 +1521,6 @@ module cfe_tb;
     wait_until_edge(edge_zero + length + 12);
   endtask
 
-  task automatic axi_reset(input int length = 2);
-    schedule_axi_reset(next_axi_edge(clk_edge + 1), length);
-    wait_edges(2 * length + 8);
-  endtask
-
   // Pool cases in order, skipping the reserved pairs and any case whose tag
   // would repeat the one before it
   int          pool_next     = 0;
@@ -2216,10 +2211,10 @@ module cfe_tb;
     // Lookups meeting noise writes: the case's beat 0 taken on t0, the
     // write accepted on A, and the lookup sees the new value if A <= t0
     start_pool_mode();
-    for (int step = 0; step < COLLIDE_CASES; step++) begin
-      source   = COLLIDE_FIRST + step;
+    for (int collision = 0; collision < COLLIDE_CASES; collision++) begin
+      source   = COLLIDE_FIRST + collision;
       index    = case_tag(source)[15:8];
-      distance = step % 14 - 7;
+      distance = collision % 14 - 7;
       write_noise_entry(index, case_noise(source, 1'b0));
       wait_edges(10);
       plan_access(make_access(1'b1, {2'b00, index[7:0], 2'b00}, case_noise(source, 1'b1), 4'hF), id);
