@@ -91,10 +91,6 @@ class Parser:
         self.index += 1
         return token
 
-    def skip_to(self, symbol):
-        while self.take() != symbol:
-            pass
-
     def modules(self):
         found = {}
         while self.peek() is not None:
