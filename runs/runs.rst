@@ -24,6 +24,7 @@ Run   Record                      Stage              Period (ps)  WNS (ps)    TN
 005b  005_top_south_strip.rst     global route       1,017.25     127.5       0.0        -7.3        --     2,813
 005c  005_top_south_strip.rst     global route       1,017.25     111.0       0.0        -7.0        --     2,853
 006   006_top_place_base.rst      global route       1,017.25     146.1       0.0        -7.3        --     2,858
+007   007_top_grid_m7.rst         global route       1,017.25     121.6       0.0        -7.5        --     2,820
 ====  ==========================  =================  ===========  ==========  =========  ==========  =====  =========
 
 Global placement ended each placement run at an overflow of 0.10, the

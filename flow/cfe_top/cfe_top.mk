@@ -66,7 +66,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_FLOW_FILES := $(TOP_CONFIG) flow/cfe_top/cfe_top.mk tools/tools.mk flow/common/asap7.mk
 
-.PHONY: top-synth top-floorplan top-global-place top-checks top-place top-congestion top-early
+.PHONY: top-synth top-floorplan top-global-place top-checks top-place top-congestion top-early top-ir-estimate
 
 top-synth:        $(TOP_BUILD)/synth.done
 top-floorplan:    $(TOP_BUILD)/floorplan.done
@@ -185,6 +185,23 @@ $(TOP_BUILD)/congestion.done: $(TOP_BUILD)/place.done flow/cfe_top/congestion.tc
 	$(PYTHON) flow/cfe_top/congestion.py --report $(TOP_BUILD)/congestion.rpt \
 	  --slots $(TOP_BUILD)/floorplan_slots.tcl --slice-lef $(TOP_SLICE_LEF) | tee $(TOP_BUILD)/congestion.txt
 	touch $@
+
+# ---------------------------------------------------------------------------
+# Static drop of the placed top, an estimate at typical before routing
+# ---------------------------------------------------------------------------
+
+TOP_SLICE_MW ?= 50
+TOP_IR_LIBS   = $(call std_libs,TT) $(call macro_libs,$(TOP_SRAMS)) $(TOP_SLICE_VIEWS)/cfe_slice_typical.lib
+
+top-ir-estimate: PNR_THREADS := $(TOP_THREADS)
+top-ir-estimate: $(TOP_BUILD)/place.done
+	mkdir -p $(TOP_BUILD)/ir
+	$(PYTHON) flow/cfe_top/feed_points.py --def $(TOP_BUILD)/place.def --out $(TOP_BUILD)/ir/sources.toml \
+	  --vsrc $(TOP_BUILD)/ir/feed --supply 0.7
+	IR_LEFS='$(TOP_LEFS)' IR_LIBS='$(TOP_IR_LIBS)' IR_DEF=$(TOP_BUILD)/place.def IR_SDC=$(TOP_SDC) \
+	  IR_RC=$(PLATFORM_RC) IR_SLICE_MW=$(TOP_SLICE_MW) IR_SUPPLY=0.7 IR_VSRC=$(TOP_BUILD)/ir/feed \
+	  $(call layout_script,flow/cfe_top/ir_estimate.tcl,$(TOP_BUILD)/ir/ir_estimate.log)
+	grep -E "^Net|Total power|Worstcase IR drop|Percentage drop" $(TOP_BUILD)/ir/ir_estimate.log | tee $(TOP_BUILD)/ir/summary.txt
 
 # ---------------------------------------------------------------------------
 # Sign-off constraints and taps on the placed top

@@ -65,6 +65,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="floorplan DEF with the grid")
     parser.add_argument("--out", required=True, type=Path, help="TOML fragment to write")
+    parser.add_argument("--vsrc", type=Path, help="prefix of the drop estimate's source files, one a net")
+    parser.add_argument("--supply", type=float, default=0.7, help="VDD of the drop estimate (V)")
     args = parser.parse_args()
 
     die_height, straps = read_straps(args.def_path)
@@ -81,6 +83,9 @@ def main():
         points = sorted({(x, y) for y in rows for x, low, high in straps[net] if low <= y <= high},
                         key=lambda point: (point[1], point[0]))
         counts[net] = len(points)
+        if args.vsrc:
+            volts = args.supply if net == "VDD" else 0.0
+            Path(f"{args.vsrc}.{net}.csv").write_text("".join(f"{x},{y},0.5,{volts}\n" for x, y in points))
         lines.append(f"sources.{net} = [")
         for start in range(0, len(points), 4):
             chunk = points[start:start + 4]

@@ -42,7 +42,7 @@ ROW_Y = 0.27
 
 # M7 straps, one VDD and one VSS a pitch
 M7_WIDTH = 0.544
-M7_PITCH = 4.32
+M7_PITCH = 2.16
 M7_OFFSET = 1.0
 
 # Pin spans
