@@ -6,10 +6,11 @@
 007 Top level, M7 strap pitch
 =============================
 
-The placed top of run 006 was given to ``make top-ir-estimate``, which
-feeds the grid at the committed feed points (every M7 strap, in rows
-43.4 um apart) and runs the static analysis of the layout tool at the
-typical corner. Power is an assumption there: each SRAM at the
+The placed top of run 006, and the same top placed again with the new
+straps, went through the static analysis of the layout tool at the
+typical corner, fed at the committed feed points (every M7 strap, in rows
+43.4 um apart). The second ran as ``make top-ir-estimate``, the first
+through the same commands by hand before that target was written. Power is an assumption there: each SRAM at the
 specification's 4 mW, each slice at 50 mW (and 80 mW as a check), the
 top's cells from their Liberty at 20% input activity, 239 mW in all at
 50 mW a slice. The same layout was also analyzed by OpenROAD's own
