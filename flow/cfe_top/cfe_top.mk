@@ -26,15 +26,17 @@ TOP_LOGS    := $(TOP_WORK)/logs/asap7/cfe_top/base
 # Slice views, each corner's written in a session of its own
 # ---------------------------------------------------------------------------
 
-TOP_SLICE_VIEWS    ?= $(BUILD_DIR)/cfe_slice/views
-TOP_SLICE_LEF      ?= $(TOP_SLICE_VIEWS)/cfe_slice.lef
-TOP_SLICE_SLOW_LIB ?= $(TOP_SLICE_VIEWS)/cfe_slice_slow.lib
-TOP_SLICE_FAST_LIB ?= $(TOP_SLICE_VIEWS)/cfe_slice_fast.lib
+# Until the slice flow writes its abstract, the top writes one from the
+# slice's placed database into its own build folder, and takes that.
+TOP_OWN_VIEWS   := $(TOP_WORK)/slice_views
+TOP_SLICE_VIEWS ?= $(TOP_OWN_VIEWS)
 
-# Until the slice flow writes its abstract, top-slice-views writes one from
-# the slice's placed database into the top's build folder; pass
-# TOP_SLICE_VIEWS=$(TOP_WORK)/slice_views to use it.
-TOP_OWN_VIEWS := $(TOP_WORK)/slice_views
+TOP_SLICE_LEF      := $(TOP_SLICE_VIEWS)/cfe_slice.lef
+TOP_SLICE_SLOW_LIB := $(TOP_SLICE_VIEWS)/cfe_slice_slow.lib
+TOP_SLICE_FAST_LIB := $(TOP_SLICE_VIEWS)/cfe_slice_fast.lib
+TOP_SLICE_TYP_LIB  := $(TOP_SLICE_VIEWS)/cfe_slice_typical.lib
+TOP_SLICE_READY    := $(if $(filter $(TOP_OWN_VIEWS),$(TOP_SLICE_VIEWS)),$(TOP_OWN_VIEWS)/views.done)
+
 SLICE_MACRO_LIBS = $(call macro_libs,fakeregfile_128x64 fakeram7_128x64)
 
 # $(call top_slice_view,CORNER,STD_LIBS,LEF)
@@ -43,14 +45,19 @@ top_slice_view = VIEW_CORNER=$(1) VIEW_LIBS='$(2) $(SLICE_MACRO_LIBS)' VIEW_DB=$
   VIEW_LIB=$(TOP_OWN_VIEWS)/cfe_slice_$(1).lib VIEW_LEF=$(3) \
   $(call layout_script,flow/cfe_top/slice_view.tcl,$(TOP_OWN_VIEWS)/view_$(1).log)
 
-.PHONY: top-slice-views
-top-slice-views: PNR_THREADS := $(TOP_THREADS)
-top-slice-views: $(SLICE_RESULTS)/3_place.odb flow/cfe_top/slice_view.tcl $(SLICE_SDC)
+# The slice's database is taken as it stands: this never starts the slice
+# flow, which its own targets run.
+$(TOP_OWN_VIEWS)/views.done: PNR_THREADS := $(TOP_THREADS)
+$(TOP_OWN_VIEWS)/views.done: $(SLICE_RESULTS)/3_place.odb flow/cfe_top/slice_view.tcl $(SLICE_SDC)
 	mkdir -p $(TOP_OWN_VIEWS)
 	grep -v set_driving_cell $(SLICE_SDC) >$(TOP_OWN_VIEWS)/cfe_slice.view.sdc
 	$(call top_slice_view,slow,$(SLOW_STD_LIBS),$(TOP_OWN_VIEWS)/cfe_slice.lef)
 	$(call top_slice_view,typical,$(call std_libs,TT),)
 	$(call top_slice_view,fast,$(FAST_STD_LIBS),)
+	touch $@
+
+.PHONY: top-slice-views
+top-slice-views: $(TOP_OWN_VIEWS)/views.done
 
 TOP_LIBS      := $(SLOW_STD_LIBS) $(call macro_libs,$(TOP_SRAMS)) $(TOP_SLICE_SLOW_LIB)
 TOP_MACRO_LEF := $(call macro_lefs,$(TOP_SRAMS)) $(TOP_SLICE_LEF)
@@ -82,7 +89,7 @@ $(TOP_BUILD)/%.done: SYNTH_THREADS := $(TOP_THREADS)
 # Synthesis
 # ---------------------------------------------------------------------------
 
-$(TOP_BUILD)/synth.stamp: FORCE
+$(TOP_BUILD)/synth.stamp: $(TOP_SLICE_READY) FORCE
 	$(STAMP) $@ $(TOP_RTL_FILES) $(TOP_SDC) tools/synth.tcl $(TOP_FLOW_FILES) $(TOP_SLICE_SLOW_LIB) \
 	  --value "$(TOP_PERIOD) $(TOP_LIBS)"
 
@@ -191,7 +198,7 @@ $(TOP_BUILD)/congestion.done: $(TOP_BUILD)/place.done flow/cfe_top/congestion.tc
 # ---------------------------------------------------------------------------
 
 TOP_SLICE_MW ?= 50
-TOP_IR_LIBS   = $(call std_libs,TT) $(call macro_libs,$(TOP_SRAMS)) $(TOP_SLICE_VIEWS)/cfe_slice_typical.lib
+TOP_IR_LIBS   = $(call std_libs,TT) $(call macro_libs,$(TOP_SRAMS)) $(TOP_SLICE_TYP_LIB)
 
 top-ir-estimate: PNR_THREADS := $(TOP_THREADS)
 top-ir-estimate: $(TOP_BUILD)/place.done
