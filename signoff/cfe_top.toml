@@ -9,8 +9,9 @@ patience = 2
 # axi_clk is clk divided by two in the SoC, rising with every other clk edge
 related_clocks = [["clk", "axi_clk"]]
 
+# The slice views that the top's flow takes (TOP_SLICE_VIEWS)
 [vars]
-slice_views = "build/cfe_slice/views"
+slice_views = "build/cfe_top/slice_views"
 
 [files]
 synth = "build/cfe_top/base/synth/netlist.v"
