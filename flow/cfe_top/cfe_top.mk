@@ -73,12 +73,14 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_FLOW_FILES := $(TOP_CONFIG) flow/cfe_top/cfe_top.mk tools/tools.mk flow/common/asap7.mk
 
-.PHONY: top-synth top-floorplan top-global-place top-checks top-place top-congestion top-early top-ir-estimate
+.PHONY: top-synth top-floorplan top-global-place top-checks top-equivalence top-place top-congestion
+.PHONY: top-early top-ir-estimate
 
 top-synth:        $(TOP_BUILD)/synth.done
 top-floorplan:    $(TOP_BUILD)/floorplan.done
 top-global-place: $(TOP_BUILD)/global_place.done
 top-checks:       $(TOP_BUILD)/checks.done
+top-equivalence:  $(TOP_BUILD)/equivalence.done
 top-place:        $(TOP_BUILD)/place.done
 top-congestion:   $(TOP_BUILD)/congestion.done
 
@@ -93,10 +95,15 @@ $(TOP_BUILD)/synth.stamp: $(TOP_SLICE_READY) FORCE
 	$(STAMP) $@ $(TOP_RTL_FILES) $(TOP_SDC) tools/synth.tcl $(TOP_FLOW_FILES) $(TOP_SLICE_SLOW_LIB) \
 	  --value "$(TOP_PERIOD) $(TOP_LIBS)"
 
+# The RTL is copied first, so that equivalence later compares the netlist
+# with exactly the text that was synthesized.
+TOP_RTL_COPY = $(addprefix $(TOP_BUILD)/rtl/,$(TOP_RTL_FILES))
+
 $(TOP_BUILD)/synth.done: $(TOP_BUILD)/synth.stamp
-	rm -rf $(TOP_BUILD)/synth
+	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/rtl
+	mkdir -p $(TOP_BUILD)/rtl && cp --parents $(TOP_RTL_FILES) $(TOP_BUILD)/rtl/
 	CLK_PERIOD_PS=$(TOP_PERIOD) \
-	  $(call synthesize,cfe_top,$(abspath $(TOP_BUILD)/synth),$(abspath $(TOP_RTL_FILES)),none,$(abspath $(TOP_SDC)),$(TOP_LIBS),$(TOP_LEFS))
+	  $(call synthesize,cfe_top,$(abspath $(TOP_BUILD)/synth),$(abspath $(TOP_RTL_COPY)),none,$(abspath $(TOP_SDC)),$(TOP_LIBS),$(TOP_LEFS))
 	$(PYTHON) flow/common/unit_cells.py $(TOP_NETLIST) $(TOP_LEFS) >$(TOP_BUILD)/synth/units.txt
 	cat $(TOP_BUILD)/synth/units.txt
 	touch $@
@@ -160,6 +167,13 @@ $(TOP_BUILD)/checks.done: $(TOP_BUILD)/global_place.done $(FLOW_CHECKS) flow/cfe
 	$(call top_flow_check,$(TOP_SDC_SHIFT),shift)
 	$(call top_floorplan_check,$(TOP_BUILD)/global_place.def) 2>&1 | tee $(TOP_BUILD)/floorplan_check.txt
 	$(top_sources_check)
+	touch $@
+
+# The netlist after global placement and stitching against the RTL, the
+# slices compared at their pins
+$(TOP_BUILD)/equivalence.done: EQUIV_THREADS := $(TOP_THREADS)
+$(TOP_BUILD)/equivalence.done: $(TOP_BUILD)/global_place.done tools/equivalence.sh tools/remove_ports.py
+	$(call equivalence,cfe_top,$(abspath $(TOP_RTL_COPY)),$(abspath $(TOP_BUILD)/global_place.v),$(TOP_BUILD)/equivalence,$(TOP_LIBS),$(TOP_BUILD)/synth/stages,clk axi_clk)
 	touch $@
 
 # ---------------------------------------------------------------------------
