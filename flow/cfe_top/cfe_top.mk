@@ -46,9 +46,10 @@ top_slice_view = VIEW_CORNER=$(1) VIEW_LIBS='$(2) $(SLICE_MACRO_LIBS)' VIEW_DB=$
   $(call layout_script,flow/cfe_top/slice_view.tcl,$(TOP_OWN_VIEWS)/view_$(1).log)
 
 # The slice's database is taken as it stands: this never starts the slice
-# flow, which its own targets run.
+# flow, which its own targets run, and views already written stand while
+# that flow is rebuilding its database.
 $(TOP_OWN_VIEWS)/views.done: PNR_THREADS := $(TOP_THREADS)
-$(TOP_OWN_VIEWS)/views.done: $(SLICE_RESULTS)/3_place.odb flow/cfe_top/slice_view.tcl $(SLICE_SDC)
+$(TOP_OWN_VIEWS)/views.done: $(wildcard $(SLICE_RESULTS)/3_place.odb) flow/cfe_top/slice_view.tcl $(SLICE_SDC)
 	mkdir -p $(TOP_OWN_VIEWS)
 	grep -v set_driving_cell $(SLICE_SDC) >$(TOP_OWN_VIEWS)/cfe_slice.view.sdc
 	$(call top_slice_view,slow,$(SLOW_STD_LIBS),$(TOP_OWN_VIEWS)/cfe_slice.lef)
