@@ -625,6 +625,7 @@ module cfe_tb;
   bit          frame_committed_valid = 1'b0;
   logic [15:0] frame_committed_tag   = '0;
   int          commits               = 0;
+  int          commits_since_reset   = 0;
   int          reset_offsets [5]     = '{0, 0, 0, 0, 0};
   int          collide_at_zero       = 0;
   int          collide_before_zero   = 0;
@@ -661,6 +662,7 @@ module cfe_tb;
     bit          alternate = 1'b0;
 
     commits++;
+    commits_since_reset++;
     frame_committed_valid = 1'b1;
     frame_committed_tag   = frame_tag;
     frame_assembling      = 1'b0;
@@ -738,6 +740,7 @@ module cfe_tb;
     frame_assembling      = 1'b0;
     frame_committed_valid = 1'b0;
     frame_count           = 0;
+    commits_since_reset   = 0;
   endfunction
 
   // ==========================================================================
@@ -1829,15 +1832,20 @@ module cfe_tb;
     wait_idle("repeated tag");
     check_registers("repeated tag");
 
-    // Runs of single beats, each cancelled by the next
-    est_hold = 1'b1;
-    for (int single = 0; single < 6; single++) begin
-      push_beat(take_pool_case(), random_below(4), random_below(2));
-      wait_edges(1);
+    // Runs of single beats, each cancelled by the next, in every slice. Each
+    // restarts input bank 0 while it still writes the beat before.
+    for (int target = 0; target < 4; target++) begin
+      push_pool((target - commits_since_reset % 4 + 4) % 4);
+      wait_idle("single beats");
+      est_hold = 1'b1;
+      for (int single = 0; single < 6; single++) begin
+        push_beat(take_pool_case(), random_below(4), single == 5 ? 0 : random_below(2));
+        wait_edges(1);
+      end
+      push_pool(3);
+      est_hold = 1'b0;
+      wait_idle("single beats");
     end
-    push_pool(6);
-    est_hold = 1'b0;
-    wait_idle("single beats");
     check_registers("single beats");
   endtask
 
