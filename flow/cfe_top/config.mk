@@ -2,8 +2,8 @@
 # config.mk : stock-flow settings of the top level
 # ===========================================================================
 
-CFE_ROOT      ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
-CFE_TOP_BUILD ?= $(CFE_ROOT)/build/cfe_top
+export CFE_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+CFE_TOP_BUILD   ?= $(CFE_ROOT)/build/cfe_top
 
 include $(CFE_ROOT)/flow/common/asap7.mk
 include $(CFE_TOP_BUILD)/floorplan.mk
@@ -18,6 +18,7 @@ export PLATFORM            = asap7
 export SYNTH_NETLIST_FILES = $(CFE_TOP_NETLIST)
 export SDC_FILE            = $(CFE_ROOT)/constraints/cfe_top.func.sdc
 export CLK_PERIOD_PS      ?= 1017.25
+export SKIP_REPORT_METRICS = 1
 
 # ---------------------------------------------------------------------------
 # Libraries and views
@@ -32,6 +33,9 @@ export SLOW_LIB_FILES  = $(SLOW_STD_LIBS) $(call macro_libs,$(CFE_TOP_SRAMS)) $(
 export FAST_LIB_FILES  = $(FAST_STD_LIBS) $(call macro_libs,$(CFE_TOP_SRAMS)) $(CFE_SLICE_FAST_LIB)
 export ADDITIONAL_LIBS = $(call macro_libs,$(CFE_TOP_SRAMS)) $(CFE_SLICE_SLOW_LIB)
 export ADDITIONAL_LEFS = $(call macro_lefs,$(CFE_TOP_SRAMS)) $(CFE_SLICE_LEF)
+
+# The kit's SRAMs have no layout of their own.
+export GDS_ALLOW_EMPTY = fake.*
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -63,8 +67,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # The top's own chains are stitched by location after global placement.
 export POST_GLOBAL_PLACE_TCL  = $(CFE_ROOT)/flow/cfe_top/post_global_place.tcl
 export SCAN_CHAIN_MAX         = 1000
-export CFE_ROOT
-export SKIP_REPORT_METRICS    = 1
 
 # Setup repair once the cells are legal, before the tree
 export TNS_END_PERCENT          = 100
