@@ -54,8 +54,9 @@ the baseband spine's order.
 4 Power
 =======
 
-The block's grid ends on M7 and must be fed from the SoC grid at points no
-more than 50 um apart. Each SRAM is counted at 4 mW. The block is designed for
+The block's grid ends on M7 straps running north to south. The SoC grid must
+feed every M7 strap at rows no more than 50 um apart; the block is signed off
+with feed rows 43.4 um apart. Each SRAM is counted at 4 mW. The block is designed for
 at most 2.0% static drop inside the top level and 1.0% inside each slice, so
 the SoC grid above it must hold its own drop to the remainder of the 3% per
 rail.

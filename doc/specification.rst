@@ -843,30 +843,39 @@ inverse square root) is adopted.
 14 Floorplan
 ============
 
-The die is a rectangle near 2.2:1. The first estimate below follows from about
-4,500 scan flops of 0.36 um2 and 25,500 other cells of about 0.11 um2 a slice,
-plus its macros, at 53% utilization. The outline is fixed at RTL freeze from
-measured areas.
+The die is a rectangle near 2.2:1. The plan's first estimate, from about
+4,500 scan flops and 25,500 other cells a slice at 53% utilization, gave a
+slice of about 86 x 138 um and a die of about 395 x 180 um. The outline below
+follows instead from the measured slice: 37,386 cells and 10,748 flops after
+synthesis, 6,092 um2 of cells and 1,944 um2 of macros, which set a slice core
+of 101.304 x 162.810 um at 52.9% and a slice of 103.464 x 164.970 um.
 
 ================  ==================================  ========================================================
 Region            Size (um)                           Contents
 ================  ==================================  ========================================================
-Die               about 395 x 180
-North margin      full width, about 6 high            east-west top routing (scan_en, rst_n)
-Slice row         four slices of about 86 x 138       u_slice0 to u_slice3 west to east, channels of 10
-South strip       full width, about 36 high           input port and distributor (west), drain, output banks
+Die               465.264 x 217.080                   aspect ratio 2.14
+North margin      full width, 6.03 high               east-west top routing (scan_en, rst_n)
+Slice row         four slices of 103.464 x 164.970    u_slice0 to u_slice3 west to east, channels of 10.008
+South strip       full width, 46.08 high              input port and distributor (west), drain, output banks
                                                       and output port (east)
-West column       about 16 wide                       AXI4-Lite slave and noise RAM near the north edge
+West column       16.128 wide                         AXI4-Lite slave and noise RAM near the north edge
 ================  ==================================  ========================================================
 
-The width is 16 + 4 x 86 + 3 x 10 = 390 um plus the edge clearance, and the
-height 6 + 138 + 36 = 180 um, so the aspect ratio is 2.19.
+The width is 16.128 + 4 x 103.464 + 3 x 10.008 plus a 5.256 um east margin,
+and the height 6.03 + 164.97 + 46.08 um. The south strip was first planned at
+36 um. The output banks block M1 to M4 over 28 um of its height, and the
+strip's east-west buses then overflowed global routing by 10,205 tracks; at
+46 um the overflow fell to 503 tracks and, after the banks were spread over
+the east half, to 5.
 
 The estimator pins take the west half of the south edge and the detector pins
 the east half. The estimator pins run antenna-major with I and Q bits
 interleaved (I bit 0, Q bit 0, I bit 1 and so on), antenna 0 at the west end.
 The detector pins follow the record's field order with each complex entry's I
-and Q bits interleaved. The AXI4-Lite pins, axi_clk and axi_rst_n lie on the
+and Q bits interleaved. The estimator handshake and tag pins (est_tag,
+est_valid, est_ready) follow the estimator data at its east end, and the
+detector handshake (det_valid, det_ready) precedes the detector data, so both
+handshakes lie near the middle of the south edge. The AXI4-Lite pins, axi_clk and axi_rst_n lie on the
 north edge above the west column, clk and rst_n near the middle of the north
 edge, and the scan pins on the north edge above the slices they serve.
 
