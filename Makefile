@@ -44,7 +44,7 @@ PICTURE_SCRIPT  := flow/common/picture.tcl
 EXPORT_SCRIPT   := flow/common/export.tcl
 
 .PHONY: all FORCE
-all: slice-place slice-place-checks slice-place-raised
+all: slice-views slice-place-checks slice-final-raised
 
 FORCE:
 
@@ -64,7 +64,11 @@ $(error SLICE_VARIANT is base or raised)
 endif
 
 SLICE_MACROS    := fakeregfile_128x64 fakeram7_128x64
-SLICE_RTL_FILES ?= $(shell $(PYTHON) flow/common/design_files.py designs/cfe_slice.json)
+# The design description lists the RTL once it stands in designs/; until
+# then the slice's own files and its two memory wrappers are taken.
+SLICE_RTL_FILES ?= $(if $(wildcard designs/cfe_slice.json), \
+  $(shell $(PYTHON) flow/common/design_files.py designs/cfe_slice.json), \
+  $(sort $(wildcard rtl/slice/*.sv)) rtl/common/cfe_regfile_128x64.sv rtl/common/cfe_ram_128x64.sv)
 SLICE_PARAMS    ?=
 SLICE_SDC       := constraints/cfe_slice.func.sdc
 SLICE_SDC_SHIFT := constraints/cfe_slice.shift.sdc
@@ -95,6 +99,7 @@ SLICE_FLOW_FILES := $(SLICE_CONFIG) flow/cfe_slice/plan.mk tools/tools.mk flow/c
 .PHONY: slice-synth slice-floorplan slice-global-place slice-checks slice-place slice-place-checks
 .PHONY: slice-equivalence
 .PHONY: slice-synth-raised slice-floorplan-raised slice-global-place-raised slice-place-raised
+.PHONY: slice-cts-raised slice-global-route-raised slice-route-raised slice-final-raised
 
 slice-synth:        $(SLICE_BUILD)/synth.done
 slice-floorplan:    $(SLICE_BUILD)/floorplan.done
@@ -104,7 +109,8 @@ slice-equivalence:  $(SLICE_BUILD)/equivalence.done
 slice-place:        $(SLICE_BUILD)/place.done
 slice-place-checks: $(SLICE_BUILD)/place_checks.done
 
-slice-synth-raised slice-floorplan-raised slice-global-place-raised slice-place-raised:
+slice-synth-raised slice-floorplan-raised slice-global-place-raised slice-place-raised \
+slice-cts-raised slice-global-route-raised slice-route-raised slice-final-raised:
 	$(MAKE) --no-print-directory $(@:-raised=) SLICE_VARIANT=raised
 
 # ---------------------------------------------------------------------------
@@ -178,7 +184,7 @@ slice_floorplan_check = $(OPENROAD) -python -exit $(CHECK_FLOORPLAN) --lef $(SLI
   --keepout $(SLICE_KEEPOUT) --top-layer $(SLICE_TOP_LAYER) --flow-top-layer $(SLICE_TOP_LAYER) \
   --slvt-max $(SLICE_SLVT_MAX_PCT) --chains $(SLICE_SCAN_CHAINS) --chain-max $(SLICE_SCAN_CHAIN_MAX) \
   --south 'col_*' 'fac_*' clk rst_n --north 'scan_*' \
-  --macro fakeregfile_128x64:sw:east fakeram7_128x64:se:west \
+  --macro 'u_landing.g_bank?[01]?.*:sw:east' 'u_landing.g_bank?[23]?.*:sw:west' fakeram7_128x64:se:west \
   --level cfe_slice --pending signoff/pending
 
 $(SLICE_BUILD)/checks.done: $(SLICE_BUILD)/global_place.done $(FLOW_CHECKS) $(CHECK_FLOORPLAN) $(SLICE_SDC) $(SLICE_SDC_SHIFT)
@@ -222,6 +228,122 @@ $(SLICE_BUILD)/place_checks.done: $(SLICE_BUILD)/place.done $(CHECK_FLOORPLAN)
 	@$(call slice_floorplan_check,$(SLICE_BUILD)/place.def,--legal) 2>&1 | tee $(SLICE_BUILD)/floorplan_check_place.txt
 	touch $@
 
+# ---------------------------------------------------------------------------
+# Clock tree and repair behind it
+# ---------------------------------------------------------------------------
+
+# $(call slice_timing,DB,PARASITICS,NAME) reports slack at the slow and fast
+# corners, one corner to a session, with the functional constraints.
+slice_timing = for corner in slow fast; do \
+    libs='$(SLICE_LIBS)'; [[ $$corner == fast ]] && libs='$(SLICE_FAST_LIBS)'; \
+    REPORT_DB=$(1) REPORT_SDC=$(SLICE_SDC) REPORT_PARASITICS=$(2) REPORT_CLOCKS=propagated \
+    CLK_PERIOD_PS=$(SLICE_PERIOD) \
+    REPORT_LIBS="$$libs" REPORT_RC=$(PLATFORM_RC) REPORT_DIR=$(SLICE_BUILD)/timing_$(3)_$$corner \
+    $(call layout_script,flow/common/timing_report.tcl,$(SLICE_BUILD)/timing_$(3)_$$corner.log); \
+    echo "$(3) at the $$corner corner"; cat $(SLICE_BUILD)/timing_$(3)_$$corner/summary.txt; done
+
+SLICE_FAST_LIBS := $(FAST_STD_LIBS) $(call macro_libs,$(SLICE_MACROS))
+
+.PHONY: slice-cts slice-global-route slice-route slice-final slice-views
+
+slice-cts:          $(SLICE_BUILD)/cts.done
+slice-global-route: $(SLICE_BUILD)/global_route.done
+slice-route:        $(SLICE_BUILD)/route.done
+slice-final:        $(SLICE_BUILD)/final.done
+slice-views:        $(SLICE_WORK)/views/views.done
+
+$(SLICE_BUILD)/cts.stamp: $(SLICE_BUILD)/place.done FORCE
+	@$(STAMP) $@ $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(SLICE_FLOW_FILES) \
+	  flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/repair_settings.tcl
+
+# The clock tree starts from the repaired placement.
+$(SLICE_BUILD)/cts.done: $(SLICE_BUILD)/cts.stamp
+	cp $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(SLICE_RESULTS)/3_place.odb
+	@$(call slice_orfs_steps,do-4_1_cts do-4_cts,$(SLICE_BUILD)/cts.log)
+	@$(call slice_timing,$(SLICE_RESULTS)/4_cts.odb,placement,cts)
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+# Routing is judged here: global routing stops on any overflow that it
+# cannot remove, and the report keeps each layer's usage.
+$(SLICE_BUILD)/global_route.stamp: $(SLICE_BUILD)/cts.done FORCE
+	@$(STAMP) $@ $(SLICE_RESULTS)/4_cts.odb $(SLICE_FLOW_FILES) flow/common/stage_report.tcl
+
+$(SLICE_BUILD)/global_route.done: $(SLICE_BUILD)/global_route.stamp
+	@$(call slice_orfs_steps,do-5_1_grt,$(SLICE_BUILD)/global_route.log)
+	@sed -n '/Final congestion report/,/^Total/p' $(SLICE_LOGS)/5_1_grt.log | tail -n 12 >$(SLICE_BUILD)/global_route.txt
+	@grep -h '^stage_report' $(SLICE_LOGS)/5_1_grt.log >>$(SLICE_BUILD)/global_route.txt
+	cat $(SLICE_BUILD)/global_route.txt
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Detailed route and fill cells
+# ---------------------------------------------------------------------------
+
+$(SLICE_BUILD)/route.stamp: $(SLICE_BUILD)/global_route.done FORCE
+	@$(STAMP) $@ $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_FLOW_FILES)
+
+$(SLICE_BUILD)/route.done: $(SLICE_BUILD)/route.stamp
+	@$(call slice_orfs_steps,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(SLICE_BUILD)/route.log)
+	@grep -h 'violations\|Number of violations' $(SLICE_LOGS)/5_2_route.log | tail -n 3
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Final report, GDS and the files for sign-off
+# ---------------------------------------------------------------------------
+
+$(SLICE_BUILD)/final.stamp: $(SLICE_BUILD)/route.done FORCE
+	@$(STAMP) $@ $(SLICE_RESULTS)/5_route.odb $(SLICE_FLOW_FILES) $(PICTURE_SCRIPT)
+
+$(SLICE_BUILD)/final.done: $(SLICE_BUILD)/final.stamp
+	@$(call slice_orfs_steps,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,$(SLICE_BUILD)/final.log)
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE_BUILD)/final.def
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_BUILD)/final.gds
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_BUILD)/final.v
+	@$(call slice_timing,$(SLICE_RESULTS)/6_final.odb,$(abspath $(SLICE_RESULTS)/6_final.spef),final)
+	@PICTURE_LEFS='$(SLICE_LEFS)' PICTURE_DEF=$(SLICE_BUILD)/final.def PICTURE_PNG=$(SLICE_BUILD)/final.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(PICTURE_SCRIPT) >$(SLICE_BUILD)/picture_final.log 2>&1
+	convert $(SLICE_BUILD)/final.png -colors 8 PNG8:$(SLICE_BUILD)/final.png
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Views for the top level
+# ---------------------------------------------------------------------------
+
+# The top level reads the base revision's views from build/cfe_slice/views.
+ifeq ($(SLICE_VARIANT),base)
+SLICE_VIEWS := $(SLICE_WORK)/views
+else
+SLICE_VIEWS := $(SLICE_BUILD)/views
+endif
+
+SLICE_TYPICAL_LIBS := $(TYPICAL_STD_LIBS) $(call macro_libs,$(SLICE_MACROS))
+
+# Each corner's Liberty is written in a session with that corner alone.
+# scan_en stays free, so that the scan ports keep their arcs for the top
+# level's shift mode. The views are written beside the folder and then
+# replace it, since the top level's runs may be reading it.
+$(SLICE_VIEWS)/views.done: $(SLICE_BUILD)/final.done flow/common/write_views.tcl $(SLICE_SDC)
+	rm -rf $(SLICE_VIEWS).new && mkdir -p $(SLICE_VIEWS).new
+	@for corner in slow typical fast; do \
+	  case $$corner in slow) libs='$(SLICE_LIBS)';; typical) libs='$(SLICE_TYPICAL_LIBS)';; fast) libs='$(SLICE_FAST_LIBS)';; esac; \
+	  echo "views of cfe_slice at the $$corner corner"; \
+	  VIEW_LIBS="$$libs" VIEW_CORNER=$$corner VIEW_LEF=$$([[ $$corner == slow ]] && echo 1 || echo 0) \
+	    VIEW_DB=$(SLICE_RESULTS)/6_final.odb VIEW_SPEF=$(abspath $(SLICE_RESULTS)/6_final.spef) \
+	    VIEW_SDC=$(SLICE_SDC) VIEW_DIR=$(SLICE_VIEWS).new CLK_PERIOD_PS=$(SLICE_PERIOD) SCAN_EN_FREE=1 \
+	    $(call layout_script,flow/common/write_views.tcl,$(SLICE_VIEWS).new/views_$$corner.log); \
+	done
+	cp $(SLICE_BUILD)/final.gds $(SLICE_VIEWS).new/cfe_slice.gds
+	cp $(SLICE_BUILD)/final.v $(SLICE_VIEWS).new/cfe_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEWS).new/cfe_slice.spef
+	cp $(SLICE_SDC) $(SLICE_SDC_SHIFT) $(SLICE_VIEWS).new/
+	rm -rf $(SLICE_VIEWS) && mv $(SLICE_VIEWS).new $(SLICE_VIEWS)
+	ls -l $(SLICE_VIEWS)
+	touch $@
+
 # ===========================================================================
 # Top level
 # ===========================================================================
@@ -235,21 +357,29 @@ $(SLICE_BUILD)/place_checks.done: $(SLICE_BUILD)/place.done $(CHECK_FLOORPLAN)
 # The top level's part comes from flow/cfe_top/cfe_top.mk: its flow
 # checks and its early sign-off run on the DEF that it placed.
 
-SIGNOFF := signoff
+SIGNOFF    := signoff
+CI_SIGNOFF := $(BUILD_DIR)/signoff/ci
 
-.PHONY: ci ci-signoff ci-mutants ci-slice ci-top slice-early versions
+.PHONY: ci ci-signoff ci-model ci-mutants ci-slice ci-top slice-early versions
 
-ci: ci-signoff ci-slice ci-top ci-mutants
+ci: ci-signoff ci-model ci-slice ci-top ci-mutants
 
-ci-top: top-checks top-early
+# The top level's checks read the slice's views, which need the routed
+# slice.
+ci-top: slice-views top-checks top-early
 
+# Each group gets a folder of its own, so that CI never empties the folder
+# of a whole sign-off run.
 ci-signoff:
-	$(SIGNOFF) run signoff/cfe_slice.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/cfe_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/cfe_slice.toml --only lock,design,bench --out $(CI_SIGNOFF)/cfe_slice
+	$(SIGNOFF) run signoff/cfe_top.toml --only lock,design,bench --out $(CI_SIGNOFF)/cfe_top
+
+ci-model:
+	$(PYTHON) -m pytest -q tests/model
 
 ci-mutants: ci-signoff
-	$(SIGNOFF) run signoff/cfe_slice.toml --only mutants
-	$(SIGNOFF) run signoff/cfe_top.toml --only mutants
+	$(SIGNOFF) run signoff/cfe_slice.toml --only mutants --out $(CI_SIGNOFF)/cfe_slice_mutants
+	$(SIGNOFF) run signoff/cfe_top.toml --only mutants --out $(CI_SIGNOFF)/cfe_top_mutants
 
 ci-slice: slice-checks slice-equivalence slice-early
 

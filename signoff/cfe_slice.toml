@@ -66,4 +66,4 @@ model = ["sram/fakeram7_128x64.sv"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flops are swapped to scan flops after the floorplan and stitched into 8 chains after global placement"
+reason = "flops are swapped to scan flops after the floorplan and stitched into 12 chains after global placement"

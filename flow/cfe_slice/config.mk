@@ -69,9 +69,44 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Chains are stitched by location once the first global placement has
 # put every flop in its region.
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_L
 
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_FLOW_DIR)/repair_settings.tcl
 export SKIP_VT_SWAP      = 1
 export TNS_END_PERCENT   = 100
-export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
+
+# The base is repaired toward the raised period, 1,017.25 - 986.43 =
+# 30.82 ps, so that the raise needs as few ECO cells as possible.
+ifeq ($(FLOW_VARIANT),base)
+export SETUP_SLACK_MARGIN = 31
+else
+export SETUP_SLACK_MARGIN = 0
+endif
+
+# Hold at the fast corner is judged one level up with the slice's views,
+# where flat timing reads a few picoseconds worse than the block alone.
+export HOLD_SLACK_MARGIN = 10
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# Repair runs after the SDC is read again behind the tree, so that the
+# port budgets count from the registers' mean clock arrival.
+export COMMON_FLOW_DIR
+export FLOW_SDC_FILE          = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(COMMON_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(COMMON_FLOW_DIR)/post_cts.tcl
+
+# Sign-off holds the port registers near the mean clock arrival, so the
+# tree's skew is bounded rather than spent on timing.
+export CTS_ARGS = -repair_clock_nets -max_skew 25
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(COMMON_FLOW_DIR)/repair_settings.tcl
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW_DIR)/stage_report.tcl

@@ -37,12 +37,16 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # The banks carry their supply on M4 bars across the whole macro. M5
 # straps at half the core pitch put at least three straps of each net
-# over every bank, and these join the core's M6 straps.
+# over every bank, and these join the core's M6 straps. Each bank draws
+# its current through these straps between M6 crossings 10.8 um apart,
+# so they are 0.216 um wide, nearly twice the core straps: at 0.120 um
+# the banks' own drop took the rail to 0.97%, over the 0.95% that the
+# base may use.
 
 define_pdn_grid -name banks -voltage_domains CORE -macro \
     -cells {fakeregfile_128x64 fakeram7_128x64} -halo {1.0 1.0 1.0 1.0}
 
-add_pdn_stripe -grid banks -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 0.300
+add_pdn_stripe -grid banks -layer M5 -width 0.216 -spacing 0.072 -pitch 2.70 -offset 0.300
 
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}

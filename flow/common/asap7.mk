@@ -18,8 +18,9 @@ std_libs = $(foreach vt,$(VT_TAGS), \
   $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
   $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
 
-SLOW_STD_LIBS := $(call std_libs,SS)
-FAST_STD_LIBS := $(call std_libs,FF)
+SLOW_STD_LIBS    := $(call std_libs,SS)
+TYPICAL_STD_LIBS := $(call std_libs,TT)
+FAST_STD_LIBS    := $(call std_libs,FF)
 
 TECH_LEF_FILE := $(ASAP7_LEF)/asap7_tech_1x_201209.lef
 STD_LEF_FILES := $(foreach vt,$(VT_TAGS),$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

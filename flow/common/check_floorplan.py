@@ -34,7 +34,7 @@ def options():
     parser.add_argument("--chain-max", type=int, required=True)
     parser.add_argument("--south", nargs="*", default=[])
     parser.add_argument("--north", nargs="*", default=[])
-    parser.add_argument("--macro", nargs="*", default=[], help="MASTER:QUADRANT:PIN_SIDE")
+    parser.add_argument("--macro", nargs="*", default=[], help="INSTANCE_OR_MASTER:QUADRANT:PIN_SIDE")
     parser.add_argument("--level", required=True)
     parser.add_argument("--pending", help="signoff/pending")
     return parser.parse_args()
@@ -154,20 +154,21 @@ class Checker:
         middle_y = (core.yMin() + core.yMax()) / 2
         faults = []
         seen = 0
-        wanted = {}
-        for rule in rules:
-            master, quadrant, side = rule.split(":")
-            wanted[master] = (quadrant, side)
+        # A rule names an instance pattern or a master; the first that
+        # matches holds.
+        wanted = [rule.split(":") for rule in rules]
         for inst in self.block.getInsts():
             master = inst.getMaster()
             if not master.isBlock():
                 continue
             name = plain(inst.getName())
-            if master.getName() not in wanted:
+            rule = next((entry for entry in wanted
+                         if fnmatch.fnmatchcase(name, entry[0]) or entry[0] == master.getName()), None)
+            if rule is None:
                 faults.append(f"{name}: no rule for {master.getName()}")
                 continue
             seen += 1
-            quadrant, side = wanted[master.getName()]
+            quadrant, side = rule[1], rule[2]
             box = inst.getBBox()
             centre_x = (box.xMin() + box.xMax()) / 2
             centre_y = (box.yMin() + box.yMax()) / 2

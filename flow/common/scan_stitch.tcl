@@ -48,6 +48,22 @@ proc stitch_net_of {block iterm name} {
     return $net
 }
 
+# Buffer from FROM_NET onto a new net, placed at TERM's pin
+proc stitch_port_buffer {block master term from_net name} {
+    set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+    set to_net [odb::dbNet_create $block "${name}_buffered"]
+    foreach mterm [$master getMTerms] {
+        switch [$mterm getIoType] {
+            INPUT  { [$buffer findITerm [$mterm getName]] connect $from_net }
+            OUTPUT { [$buffer findITerm [$mterm getName]] connect $to_net }
+        }
+    }
+    set box [[lindex [$term getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    return $to_net
+}
+
 proc stitch_centre {inst dbu} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
@@ -85,6 +101,15 @@ if {[info exists ::env(SCAN_CHAIN_CLOCKS)] && $::env(SCAN_CHAIN_CLOCKS) ne ""} {
 }
 
 set chain_max [expr {[info exists ::env(SCAN_CHAIN_MAX)] ? $::env(SCAN_CHAIN_MAX) : 1000}]
+
+# Ports get their buffers before global placement, while the scan outputs
+# are still tied low and the scan inputs drive nothing, so the chains get
+# theirs here when SCAN_PORT_BUFFER names the cell.
+set port_buffer NULL
+if {[info exists ::env(SCAN_PORT_BUFFER)] && $::env(SCAN_PORT_BUFFER) ne ""} {
+    set port_buffer [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+    if {$port_buffer eq "NULL"} { error "scan_stitch: no cell $::env(SCAN_PORT_BUFFER)" }
+}
 
 # ---------------------------------------------------------------------------
 # Order and connect
@@ -127,6 +152,9 @@ dict for {clock flops} $flops_by_clock {
             set previous [odb::dbNet_create $block "scan_in_net_$index"]
             $scan_in connect $previous
         }
+        if {$port_buffer ne "NULL"} {
+            set previous [stitch_port_buffer $block $port_buffer $scan_in $previous "scan_in_$index"]
+        }
         foreach inst $order {
             set scan_data [$inst findITerm SI]
             if {[$scan_data getNet] ne "NULL"} { $scan_data disconnect }
@@ -149,11 +177,19 @@ dict for {clock flops} $flops_by_clock {
                 odb::dbNet_destroy $old_net
             }
         }
+        if {$port_buffer ne "NULL"} {
+            set previous [stitch_port_buffer $block $port_buffer $scan_out $previous "scan_out_$index"]
+        }
         $scan_out connect $previous
 
         lappend report [format "%-4s %-8s %5d  %s  %s" $index $clock [llength $order] \
             [[lindex $order 0] getName] [[lindex $order end] getName]]
     }
+}
+
+# The port buffers take their supplies from the grid's connection rules.
+if {$port_buffer ne "NULL"} {
+    global_connect
 }
 
 set chain_file [file join $::env(REPORTS_DIR) scan_chains.txt]

@@ -4,9 +4,28 @@
 
 foreach lib $::env(REPORT_LIBS) { read_liberty $lib }
 read_db $::env(REPORT_DB)
-read_sdc $::env(REPORT_SDC)
 source $::env(REPORT_RC)
-estimate_parasitics -placement
+
+# Placement estimates until the design is routed, then the extracted
+# SPEF. Both come ahead of the SDC, whose port budgets count from the
+# clock arrivals that they give.
+set parasitics [expr {[info exists ::env(REPORT_PARASITICS)] ? $::env(REPORT_PARASITICS) : "placement"}]
+switch -glob -- $parasitics {
+    placement { estimate_parasitics -placement }
+    *.spef    { read_spef $parasitics }
+    default   { error "timing_report: parasitics $parasitics" }
+}
+
+# Behind the tree the clocks are propagated, and the project's SDC is read
+# as sign-off reads it.
+if {[info exists ::env(REPORT_CLOCKS)] && $::env(REPORT_CLOCKS) eq "propagated"} {
+    set ::clock_tree_built 1
+    set_propagated_clock [all_clocks]
+}
+read_sdc $::env(REPORT_SDC)
+if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+}
 
 set out_dir $::env(REPORT_DIR)
 file mkdir $out_dir
