@@ -757,6 +757,8 @@ module cfe_tb;
   bit    est_hold          = 1'b0;
   int    est_transfers     = 0;
   int    est_last_edge     = 0;
+  int    beat_edges[$];
+  bit    keep_beat_edges   = 1'b0;
 
   bit                   drive_est_valid = 1'b0;
   logic [BEAT_BITS-1:0] drive_est_data  = '0;
@@ -838,6 +840,9 @@ module cfe_tb;
       end
       est_transfers++;
       est_last_edge  = clk_edge;
+      if (keep_beat_edges) begin
+        beat_edges.push_back(clk_edge);
+      end
       est_presenting = 1'b0;
       frame_beat(est_current, clk_edge);
     end
@@ -2044,7 +2049,10 @@ module cfe_tb;
       end
     end
 
-    // Events in adjacent cycles
+    // Events in adjacent cycles, and one beat a cycle while the slices hold
+    // credits
+    beat_edges.delete();
+    keep_beat_edges = 1'b1;
     est_hold = 1'b1;
     for (int single = 0; single < 5; single++) begin
       push_beat(take_pool_case(), 0);
@@ -2059,6 +2067,11 @@ module cfe_tb;
     push_pool(2);
     est_hold = 1'b0;
     wait_idle("adjacent events");
+    keep_beat_edges = 1'b0;
+    if (beat_edges.size() != 25 || beat_edges[24] - beat_edges[0] != 24) begin
+      error($sformatf("adjacent events: %0d beats over %0d edges, expected 25 in consecutive cycles",
+                      beat_edges.size(), beat_edges.size() > 0 ? beat_edges[beat_edges.size() - 1] - beat_edges[0] + 1 : 0));
+    end
     check_registers("adjacent events");
 
     // Counter clear and W1C against a cancel updating on edges C - 1 to C + 1
