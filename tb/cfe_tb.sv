@@ -1327,7 +1327,7 @@ module cfe_tb;
   end
 
   // ==========================================================================
-  // Test helpers
+  // Test tasks
   // ==========================================================================
   // Tests run between edges, so what they set is seen by the next step.
   task automatic wait_edges(input int count);
@@ -1580,9 +1580,6 @@ module cfe_tb;
   // ==========================================================================
   // Vector streams of the model
   // ==========================================================================
-  // A stream starts after a core reset, because the model's counts start
-  // from zero and no tag is committed at its start. A reset inside it is
-  // applied once every record before it has been taken.
   function automatic bit stream_load(input string name);
     $display("NOTE: edge %0d: vector stream %s", clk_edge, name);
     for (int index = 0; index < 7; index++) begin
@@ -1974,8 +1971,8 @@ module cfe_tb;
   // description gives. Counter reads are then exact.
   int planned_accept;
 
-  task automatic plan_access(input access_t access, output int id, input int lead = 8);
-    access.present_edge = next_axi_edge(clk_edge + lead);
+  task automatic plan_access(input access_t access, output int id, input int ahead = 8);
+    access.present_edge = next_axi_edge(clk_edge + ahead);
     planned_accept      = access.present_edge + 4;
     id = post_access(access);
   endtask

@@ -1,5 +1,5 @@
 // ============================================================================
-// cfe_tb_pkg.sv : testbench constants, types and helpers
+// cfe_tb_pkg.sv : testbench constants, types and functions
 // ============================================================================
 
 package cfe_tb_pkg;
