@@ -5,7 +5,7 @@
 module cfe_tb;
 
   timeunit 1ns;
-  timeprecision 1ps;
+  timeprecision 1fs;
 
   import cfe_tb_pkg::*;
 
