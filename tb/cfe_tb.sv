@@ -1985,9 +1985,16 @@ module cfe_tb;
     end
   endtask
 
+  // Queued records leave in runs of three in every four cycles (interface
+  // description, detector link), so record i leaves i + i / 3 edges after
+  // the first.
   function automatic void burst_check();
     string gaps = "";
-    if (record_edges.size() == 64 && record_edges[63] - record_edges[0] == 63) begin
+    bit    paced = record_edges.size() == 64;
+    for (int index = 1; paced && index < record_edges.size(); index++) begin
+      paced = record_edges[index] - record_edges[0] == index + index / 3;
+    end
+    if (paced) begin
       return;
     end
     for (int index = 1; index < record_edges.size(); index++) begin
@@ -1996,7 +2003,7 @@ module cfe_tb;
                                 index - 1, record_edges[index - 1])};
       end
     end
-    error($sformatf("burst: %0d records over %0d edges, expected 64 in consecutive cycles; idle cycles:%s",
+    error($sformatf("burst: %0d records over %0d edges, expected 64 in runs of three in every four cycles; idle cycles:%s",
                     record_edges.size(), record_edges.size() > 0 ? record_edges[record_edges.size() - 1] - record_edges[0] + 1 : 0,
                     gaps));
   endfunction
