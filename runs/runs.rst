@@ -31,11 +31,14 @@ Run   Record                        Stage              Period (ps)  WNS (ps)    
 008   008_slice_route_base.rst      GDS                1,017.25     64.2        0.0        9.4         0         0      7,642
 009   009_slice_route_raised.rst    GDS                986.43       31.9        0.0        8.9         0         0      7,624
 010   010_slice_signoff_first.rst   sign-off           1,017.25     70.5        0.0        9.1         0         0      7,642
+011a  011_slice_signoff.rst         sign-off           1,017.25     62.8        0.0        8.0         0         0      7,644
+011b  011_slice_signoff.rst         sign-off, passed   1,017.25     62.8        0.0        8.0         0         0      7,644
 ====  ============================  =================  ===========  ==========  =========  ==========  ========  =====  ==========
 
 Global placement ended each placement run at an overflow of 0.10, the
 placer's target. Runs 001, 003 and 004 synthesized the RTL of commit
 24fb925; run 002 synthesized a working copy of the slice RTL that was
-being edited at the time. Runs 008 to 010 synthesized the RTL of commit
-0006df7 with 12 scan chains. Run 010 gives the sign-off command's own
-figures for the layout of run 008.
+being edited at the time. Runs 008 to 011 synthesized the RTL of commit
+0006df7 with 12 scan chains. Runs 010 and 011 give the sign-off command's
+own figures, for the layout of run 008 and for the one rebuilt after run
+010.

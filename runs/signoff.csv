@@ -1,0 +1,19 @@
+name,figure,value
+cfe_slice,bench_cycles,22785
+cfe_slice,bench_factorizations_per_us,98.3
+cfe_slice,bench_fill_subcarriers,363
+cfe_slice,bench_records_lost_in_resets,153
+cfe_slice,bench_steady_end_ns,20599.3
+cfe_slice,bench_steady_start_ns,4974.4
+cfe_slice,cell_area_um2,7643.89
+cfe_slice,core_area_um2,16493.3
+cfe_slice,die_area_um2,17068.5
+cfe_slice,excepted_endpoints,0
+cfe_slice,exceptions,2
+cfe_slice,hold_slack_ns,0.008025
+cfe_slice,period_ns,1.01725
+cfe_slice,power_mw,74.7263
+cfe_slice,setup_slack_ns,0.06276
+cfe_slice,synth_cells,37502
+cfe_slice,timed_endpoints,45270
+cfe_slice,wire_length_um,243533
