@@ -8,7 +8,7 @@
 
 The slice was taken from the repaired placement through the clock tree,
 global and detailed routing, fill and GDS at 1,017.25 ps with
-``make slice-final``, on the RTL of commit 0006df7 with 12 scan chains.
+``make slice-final``, on the RTL of commit 80b5a63 with 12 scan chains.
 Every stage ran with 8 threads. Slacks below are from
 ``flow/common/timing_report.tcl`` on the extracted SPEF, one corner to a
 session, with the functional SDC read after the tree as sign-off reads it.
@@ -19,8 +19,8 @@ SRAM clocks
 -----------
 
 The clock pins of the six SRAMs are taken off ``clk`` before the tree is
-built (``flow/common/pre_cts.tcl``), because the tree builder would give
-them a tree of their own that arrives far ahead of the registers. After
+built (``flow/common/pre_cts.tcl``), because the tree builder puts
+macros on a tree of their own, balanced apart from the registers. After
 the tree they were first hung straight on the nearest leaf net, then on
 the net one level above it. Both left the SRAMs late: each bank's clock
 pins load the net with 50 fF, and after detailed routing one such net
@@ -35,6 +35,11 @@ Each SRAM now gets a buffer of its own, of the size of the leaf buffers,
 driven from the tap nearest its pins, so it stands in the tree as one
 more leaf (``flow/common/post_cts.tcl``). The SDC is then read again with
 the tree built and setup and hold are repaired together.
+
+The table below gives each way at the stage where it was judged. The
+hold buffers vary by some hundreds from one placement to the next (the
+tap one level up gave 2,342 and 2,568 on two placements), so the routed
+slacks decided the choice. The layout signed off in record 011 has 2,583.
 
 ================================  ============  ============  ============
 Figure                            Leaf net      Level above   Own buffer

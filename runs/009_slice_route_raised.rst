@@ -8,7 +8,7 @@
 
 The specification asks that the slice meet 986.43 ps after placement and
 repair before the RTL is frozen, and that the base close with margin
-toward that period. Both were checked on the RTL of commit 0006df7 with
+toward that period. Both were checked on the RTL of commit 80b5a63 with
 the flow of record 008.
 
 Routed at 986.43 ps

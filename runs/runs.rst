@@ -39,6 +39,6 @@ Global placement ended each placement run at an overflow of 0.10, the
 placer's target. Runs 001, 003 and 004 synthesized the RTL of commit
 24fb925; run 002 synthesized a working copy of the slice RTL that was
 being edited at the time. Runs 008 to 011 synthesized the RTL of commit
-0006df7 with 12 scan chains. Runs 010 and 011 give the sign-off command's
+80b5a63 with 12 scan chains. Runs 010 and 011 give the sign-off command's
 own figures, for the layout of run 008 and for the one rebuilt after run
 010.
