@@ -10,10 +10,10 @@ set_wire_rc -clock -layer M5
 # Macro clock pins
 # ---------------------------------------------------------------------------
 
-# The tree builder would give the SRAMs a tree of their own that arrives
-# far ahead of the registers, which costs hold buffers on every path out
-# of them. Their clock pins leave the clock nets here and join the
-# register tree once it is built (post_cts.tcl).
+# The tree builder would put the SRAMs on a tree of their own, balanced
+# apart from the registers that feed them. Their clock pins leave the
+# clock nets here and join the register tree once it is built
+# (post_cts.tcl).
 
 set block [ord::get_db_block]
 
