@@ -288,7 +288,8 @@ $(SLICE_BUILD)/route.stamp: $(SLICE_BUILD)/global_route.done FORCE
 
 $(SLICE_BUILD)/route.done: $(SLICE_BUILD)/route.stamp
 	@$(call slice_orfs_steps,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(SLICE_BUILD)/route.log)
-	@grep -h 'violations\|Number of violations' $(SLICE_LOGS)/5_2_route.log | tail -n 3
+	@grep -h 'Number of violations\|violations are left' $(SLICE_LOGS)/5_2_route.log | tail -n 2 >$(SLICE_BUILD)/route.txt
+	cat $(SLICE_BUILD)/route.txt
 	touch $@
 
 # ---------------------------------------------------------------------------
