@@ -67,3 +67,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched into 12 chains after global placement"
+
+# ---------------------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------------------
+
+# The base closes at 0.95% of static drop, under the slice's 1.0% share, so
+# that the frozen grid still holds the raised revision's 3% more power.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 0.95
