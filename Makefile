@@ -36,6 +36,7 @@ OPENROAD         := openroad
 
 include tools/tools.mk
 include flow/common/asap7.mk
+include tests/checks.mk
 
 STAMP           := $(PYTHON) flow/common/stamp.py
 FLOW_CHECKS     := flow/common/flow_checks.tcl
