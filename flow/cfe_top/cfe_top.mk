@@ -2,7 +2,7 @@
 # cfe_top.mk : top-level targets, included by the Makefile
 # ===========================================================================
 
-TOP_THREADS := 4
+TOP_THREADS := 6
 TOP_PERIOD  := 1017.25
 TOP_SRAMS   := fakeregfile_64x64 fakeram7_256x32
 
@@ -23,20 +23,40 @@ TOP_REPORTS := $(TOP_WORK)/reports/asap7/cfe_top/base
 TOP_LOGS    := $(TOP_WORK)/logs/asap7/cfe_top/base
 
 # ---------------------------------------------------------------------------
-# Slice views, each corner's written in a session of its own
+# Slice views
 # ---------------------------------------------------------------------------
 
-# Until the slice flow writes its abstract, the top writes one from the
-# slice's placed database into its own build folder, and takes that.
-TOP_OWN_VIEWS   := $(TOP_WORK)/slice_views
-TOP_SLICE_VIEWS ?= $(TOP_OWN_VIEWS)
+# The routed slice's views are copied into the top's build folder once the
+# slice flow has written them, so that a rebuild of the slice never changes
+# them under a running top flow or sign-off run. Before that, the top
+# writes interim views of its own from the slice's placed database.
+SLICE_ROUTED_VIEWS := $(SLICE_WORK)/views
+TOP_ROUTED_VIEWS   := $(TOP_WORK)/slice_routed
+TOP_OWN_VIEWS      := $(TOP_WORK)/slice_views
+TOP_SLICE_VIEWS    ?= $(if $(wildcard $(SLICE_ROUTED_VIEWS)/views.done),$(TOP_ROUTED_VIEWS),$(TOP_OWN_VIEWS))
 
 TOP_SLICE_LEF      := $(TOP_SLICE_VIEWS)/cfe_slice.lef
+TOP_SLICE_GDS      := $(TOP_SLICE_VIEWS)/cfe_slice.gds
 TOP_SLICE_SLOW_LIB := $(TOP_SLICE_VIEWS)/cfe_slice_slow.lib
 TOP_SLICE_FAST_LIB := $(TOP_SLICE_VIEWS)/cfe_slice_fast.lib
 TOP_SLICE_TYP_LIB  := $(TOP_SLICE_VIEWS)/cfe_slice_typical.lib
-TOP_SLICE_READY    := $(if $(filter $(TOP_OWN_VIEWS),$(TOP_SLICE_VIEWS)),$(TOP_OWN_VIEWS)/views.done)
+TOP_SLICE_READY    := $(if $(filter $(TOP_OWN_VIEWS) $(TOP_ROUTED_VIEWS),$(TOP_SLICE_VIEWS)),$(TOP_SLICE_VIEWS)/views.done)
 
+TOP_ROUTED_FILES := cfe_slice.lef cfe_slice.gds cfe_slice.v cfe_slice_slow.lib cfe_slice_typical.lib \
+  cfe_slice_fast.lib
+
+# The copy depends on the view files, which no rule makes, so that it
+# never starts the slice flow.
+$(TOP_ROUTED_VIEWS)/views.done: $(wildcard $(addprefix $(SLICE_ROUTED_VIEWS)/,$(TOP_ROUTED_FILES)))
+	rm -rf $(TOP_ROUTED_VIEWS) && mkdir -p $(TOP_ROUTED_VIEWS)
+	cp $(addprefix $(SLICE_ROUTED_VIEWS)/,$(TOP_ROUTED_FILES)) $(TOP_ROUTED_VIEWS)/
+	cd $(TOP_ROUTED_VIEWS) && sha256sum $(TOP_ROUTED_FILES) >views.sha256
+	touch $@
+
+.PHONY: top-slice-routed
+top-slice-routed: $(TOP_ROUTED_VIEWS)/views.done
+
+# Interim views, each corner's written in a session of its own
 SLICE_MACRO_LIBS = $(call macro_libs,fakeregfile_128x64 fakeram7_128x64)
 
 # $(call top_slice_view,CORNER,STD_LIBS,LEF)
@@ -61,6 +81,7 @@ $(TOP_OWN_VIEWS)/views.done: $(wildcard $(SLICE_RESULTS)/3_place.odb) flow/cfe_t
 top-slice-views: $(TOP_OWN_VIEWS)/views.done
 
 TOP_LIBS      := $(SLOW_STD_LIBS) $(call macro_libs,$(TOP_SRAMS)) $(TOP_SLICE_SLOW_LIB)
+TOP_FAST_LIBS := $(FAST_STD_LIBS) $(call macro_libs,$(TOP_SRAMS)) $(TOP_SLICE_FAST_LIB)
 TOP_MACRO_LEF := $(call macro_lefs,$(TOP_SRAMS)) $(TOP_SLICE_LEF)
 TOP_LEFS      := $(TECH_LEF_FILE) $(STD_LEF_FILES) $(TOP_MACRO_LEF)
 TOP_NETLIST   := $(TOP_BUILD)/synth/netlist.v
@@ -69,13 +90,13 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_WORK)) \
   CFE_ROOT=$(CURDIR) CFE_TOP_BUILD=$(abspath $(TOP_BUILD)) CFE_TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
   CFE_SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) CFE_SLICE_SLOW_LIB=$(abspath $(TOP_SLICE_SLOW_LIB)) \
-  CFE_SLICE_FAST_LIB=$(abspath $(TOP_SLICE_FAST_LIB)) CLK_PERIOD_PS=$(TOP_PERIOD) \
-  NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(ORFS_TOOL_VARIABLES)
+  CFE_SLICE_FAST_LIB=$(abspath $(TOP_SLICE_FAST_LIB)) CFE_SLICE_GDS=$(abspath $(TOP_SLICE_GDS)) \
+  CLK_PERIOD_PS=$(TOP_PERIOD) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(ORFS_TOOL_VARIABLES)
 
 TOP_FLOW_FILES := $(TOP_CONFIG) flow/cfe_top/cfe_top.mk tools/tools.mk flow/common/asap7.mk
 
 .PHONY: top-synth top-floorplan top-global-place top-checks top-equivalence top-place top-congestion
-.PHONY: top-early top-ir-estimate
+.PHONY: top-early top-ir-estimate top-cts top-global-route top-route top-final
 
 top-synth:        $(TOP_BUILD)/synth.done
 top-floorplan:    $(TOP_BUILD)/floorplan.done
@@ -84,6 +105,10 @@ top-checks:       $(TOP_BUILD)/checks.done
 top-equivalence:  $(TOP_BUILD)/equivalence.done
 top-place:        $(TOP_BUILD)/place.done
 top-congestion:   $(TOP_BUILD)/congestion.done
+top-cts:          $(TOP_BUILD)/cts.done
+top-global-route: $(TOP_BUILD)/global_route.done
+top-route:        $(TOP_BUILD)/route.done
+top-final:        $(TOP_BUILD)/final.done
 
 $(TOP_BUILD)/%.done: PNR_THREADS := $(TOP_THREADS)
 $(TOP_BUILD)/%.done: SYNTH_THREADS := $(TOP_THREADS)
@@ -116,7 +141,7 @@ $(TOP_BUILD)/synth.done: $(TOP_BUILD)/synth.stamp
 $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.done FORCE
 	$(STAMP) $@ $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW_FILES) $(TOP_SLICE_LEF) $(TOP_SLICE_FAST_LIB) \
 	  flow/cfe_top/floorplan.py flow/cfe_top/place_pins.tcl flow/cfe_top/place_macros.tcl \
-	  flow/cfe_top/pdn.tcl flow/cfe_top/feed_points.py flow/common/scan_swap.tcl \
+	  flow/cfe_top/pdn.tcl flow/cfe_top/feed_points.py flow/cfe_top/post_floorplan.tcl flow/common/scan_swap.tcl \
 	  --value "$(TOP_PERIOD) $(LAYOUT_DONT_USE)"
 
 $(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/floorplan.stamp
@@ -206,6 +231,88 @@ $(TOP_BUILD)/congestion.done: $(TOP_BUILD)/place.done flow/cfe_top/congestion.tc
 	  $(call layout_script,flow/cfe_top/congestion.tcl,$(TOP_BUILD)/congestion.log)
 	$(PYTHON) flow/cfe_top/congestion.py --report $(TOP_BUILD)/congestion.rpt \
 	  --slots $(TOP_BUILD)/floorplan_slots.tcl --slice-lef $(TOP_SLICE_LEF) | tee $(TOP_BUILD)/congestion.txt
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair behind it
+# ---------------------------------------------------------------------------
+
+# $(call top_timing,DB,PARASITICS,NAME) reports slack, clock arrivals and
+# the worst paths at the slow and the fast corner, one corner a session.
+top_timing = for corner in slow fast; do \
+    libs='$(TOP_LIBS)'; [[ $$corner == fast ]] && libs='$(TOP_FAST_LIBS)'; \
+    REPORT_DB=$(1) REPORT_SDC=$(TOP_SDC) REPORT_PARASITICS=$(2) REPORT_LIBS="$$libs" \
+    REPORT_RC=$(PLATFORM_RC) REPORT_DIR=$(TOP_BUILD)/timing_$(3)_$$corner CLK_PERIOD_PS=$(TOP_PERIOD) \
+    $(call layout_script,flow/cfe_top/timing_corner.tcl,$(TOP_BUILD)/timing_$(3)_$$corner.log); \
+    echo "$(3) at the $$corner corner"; cat $(TOP_BUILD)/timing_$(3)_$$corner/summary.txt; done
+
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.done FORCE
+	$(STAMP) $@ $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_FILES) flow/cfe_top/pre_cts.tcl \
+	  flow/cfe_top/post_cts.tcl flow/cfe_top/timing_corner.tcl
+
+$(TOP_BUILD)/cts.done: $(TOP_BUILD)/cts.stamp
+	$(TOP_ORFS) do-4_1_cts do-4_cts >$(TOP_BUILD)/cts.log 2>&1 || { tail -n 40 $(TOP_BUILD)/cts.log; exit 1; }
+	grep -h '^post_cts\|^pre_cts' $(TOP_BUILD)/cts.log
+	$(call top_timing,$(TOP_RESULTS)/4_cts.odb,placement,cts)
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+# The router keeps a global route that overflows. Its overflow is summed
+# by floorplan region from the report of the last route of the step
+# (post_global_route.tcl), which is empty when nothing overflows, and the
+# stage fails on any in the north margin, which carries every east-west
+# top net above the slices.
+TOP_LAST_CONGESTION := $(TOP_REPORTS)/congestion_final.rpt
+
+$(TOP_BUILD)/global_route.stamp: $(TOP_BUILD)/cts.done FORCE
+	$(STAMP) $@ $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_FILES) flow/cfe_top/post_global_route.tcl \
+	  flow/cfe_top/pre_global_route.tcl flow/cfe_top/congestion.py
+
+$(TOP_BUILD)/global_route.done: $(TOP_BUILD)/global_route.stamp
+	rm -f $(TOP_REPORTS)/congestion*.rpt
+	$(TOP_ORFS) do-5_1_grt >$(TOP_BUILD)/global_route.log 2>&1 || { tail -n 40 $(TOP_BUILD)/global_route.log; exit 1; }
+	sed -n '/Final congestion report/,/^Total/p' $(TOP_LOGS)/5_1_grt.log | tail -n 12 >$(TOP_BUILD)/global_route.txt
+	grep -h 'GRT-9011\|GRT-9010\|^stage_report' $(TOP_LOGS)/5_1_grt.log >>$(TOP_BUILD)/global_route.txt || true
+	test -f $(TOP_LAST_CONGESTION)
+	$(PYTHON) flow/cfe_top/congestion.py --report $(TOP_LAST_CONGESTION) \
+	  --slots $(TOP_BUILD)/floorplan_slots.tcl --slice-lef $(TOP_SLICE_LEF) \
+	  --clear 'north margin' >>$(TOP_BUILD)/global_route.txt || { cat $(TOP_BUILD)/global_route.txt; exit 1; }
+	cat $(TOP_BUILD)/global_route.txt
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Detailed route, antennas and fill cells
+# ---------------------------------------------------------------------------
+
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/global_route.done FORCE
+	$(STAMP) $@ $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW_FILES) flow/cfe_top/post_detail_route.tcl
+
+$(TOP_BUILD)/route.done: $(TOP_BUILD)/route.stamp
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  >$(TOP_BUILD)/route.log 2>&1 || { tail -n 40 $(TOP_BUILD)/route.log; exit 1; }
+	grep -h 'violations\|Number of violations\|ANT-\|antenna' $(TOP_LOGS)/5_2_route.log | tail -n 6
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Final report, GDS merged with the slices', and the files for sign-off
+# ---------------------------------------------------------------------------
+
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.done FORCE
+	$(STAMP) $@ $(TOP_RESULTS)/5_route.odb $(TOP_FLOW_FILES) $(TOP_SLICE_GDS) $(PICTURE_SCRIPT)
+
+$(TOP_BUILD)/final.done: $(TOP_BUILD)/final.stamp
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
+	  >$(TOP_BUILD)/final.log 2>&1 || { tail -n 40 $(TOP_BUILD)/final.log; exit 1; }
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+	$(call top_timing,$(TOP_RESULTS)/6_final.odb,$(abspath $(TOP_RESULTS)/6_final.spef),final)
+	PICTURE_LEFS='$(TOP_LEFS)' PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$(TOP_BUILD)/final.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(PICTURE_SCRIPT) >$(TOP_BUILD)/picture_final.log 2>&1
+	convert $(TOP_BUILD)/final.png -colors 8 PNG8:$(TOP_BUILD)/final.png
 	touch $@
 
 # ---------------------------------------------------------------------------

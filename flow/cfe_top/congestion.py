@@ -45,6 +45,8 @@ def main():
     parser.add_argument("--report", required=True, help="congestion report of global_route")
     parser.add_argument("--slots", required=True, help="floorplan_slots.tcl")
     parser.add_argument("--slice-lef", required=True)
+    parser.add_argument("--clear", nargs="+", default=[], metavar="REGION",
+                        help="regions that must have no overflow")
     args = parser.parse_args()
 
     die, slots = read_slots(args.slots)
@@ -68,6 +70,11 @@ def main():
         print(f"{key[0]:<26} {key[1]:<11} {cells[key]:>7} {overflow[key]:>9} {100 * worst[key]:>9.0f}%")
     total = sum(overflow.values())
     print(f"total overflow {total} tracks on {sum(cells.values())} gcells")
+    for name in args.clear:
+        tracks = sum(value for (place, _), value in overflow.items() if place == name)
+        print(f"{name}: {tracks} tracks of overflow")
+        if tracks:
+            sys.exit(f"congestion.py: {tracks} tracks of overflow in the {name}, which must have none")
 
 
 if __name__ == "__main__":
