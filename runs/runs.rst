@@ -15,25 +15,28 @@ clock tree, and their hold is the fast corner's. Overflow is in tracks
 after global routing, and DRC is the router's count after detailed
 routing. Area is the cell area without macros or taps: of the placed or
 routed design, or of the synthesized netlist for runs 001 and 002.
+Changed is the share of the level's placed cells that a timing ECO round
+resized, swapped, added, moved or removed.
 
-====  ============================  =================  ===========  ==========  =========  ==========  ========  =====  ==========
-Run   Record                        Stage              Period (ps)  WNS (ps)    TNS (ps)   Hold (ps)   Overflow  DRC    Area (um2)
-====  ============================  =================  ===========  ==========  =========  ==========  ========  =====  ==========
-001   001_slice_synthesis.rst       synthesis          1,017.25     --          --         --          --        --     6,092
-002   002_slice_raised_trial.rst    placement          986.43       -51.9       -36,028.8  11.3        --        --     6,231
-003   003_slice_place_base.rst      placement          1,017.25     60.9        0.0        11.3        --        --     7,156
-004   004_slice_place_raised.rst    placement          986.43       61.4        0.0        11.2        --        --     7,185
-005a  005_top_south_strip.rst       global route       1,017.25     95.2        0.0        -7.0        10,205    --     2,861
-005b  005_top_south_strip.rst       global route       1,017.25     127.5       0.0        -7.3        4,089     --     2,813
-005c  005_top_south_strip.rst       global route       1,017.25     111.0       0.0        -7.0        413       --     2,853
-006   006_top_place_base.rst        global route       1,017.25     146.1       0.0        -7.3        503       --     2,858
-007   007_top_grid_m7.rst           global route       1,017.25     121.6       0.0        -7.5        4         --     2,820
-008   008_slice_route_base.rst      GDS                1,017.25     64.2        0.0        9.4         0         0      7,642
-009   009_slice_route_raised.rst    GDS                986.43       31.9        0.0        8.9         0         0      7,624
-010   010_slice_signoff_first.rst   sign-off           1,017.25     70.5        0.0        9.1         0         0      7,642
-011a  011_slice_signoff.rst         sign-off           1,017.25     62.8        0.0        8.0         0         0      7,644
-011b  011_slice_signoff.rst         sign-off, passed   1,017.25     62.8        0.0        8.0         0         0      7,644
-====  ============================  =================  ===========  ==========  =========  ==========  ========  =====  ==========
+====  ============================  =================  ===========  ==========  =========  ==========  ========  =====  ==========  ========
+Run   Record                        Stage              Period (ps)  WNS (ps)    TNS (ps)   Hold (ps)   Overflow  DRC    Area (um2)  Changed
+====  ============================  =================  ===========  ==========  =========  ==========  ========  =====  ==========  ========
+001   001_slice_synthesis.rst       synthesis          1,017.25     --          --         --          --        --     6,092       --
+002   002_slice_raised_trial.rst    placement          986.43       -51.9       -36,028.8  11.3        --        --     6,231       --
+003   003_slice_place_base.rst      placement          1,017.25     60.9        0.0        11.3        --        --     7,156       --
+004   004_slice_place_raised.rst    placement          986.43       61.4        0.0        11.2        --        --     7,185       --
+005a  005_top_south_strip.rst       global route       1,017.25     95.2        0.0        -7.0        10,205    --     2,861       --
+005b  005_top_south_strip.rst       global route       1,017.25     127.5       0.0        -7.3        4,089     --     2,813       --
+005c  005_top_south_strip.rst       global route       1,017.25     111.0       0.0        -7.0        413       --     2,853       --
+006   006_top_place_base.rst        global route       1,017.25     146.1       0.0        -7.3        503       --     2,858       --
+007   007_top_grid_m7.rst           global route       1,017.25     121.6       0.0        -7.5        4         --     2,820       --
+008   008_slice_route_base.rst      GDS                1,017.25     64.2        0.0        9.4         0         0      7,642       --
+009   009_slice_route_raised.rst    GDS                986.43       31.9        0.0        8.9         0         0      7,624       --
+010   010_slice_signoff_first.rst   sign-off           1,017.25     70.5        0.0        9.1         0         0      7,642       --
+011a  011_slice_signoff.rst         sign-off           1,017.25     62.8        0.0        8.0         0         0      7,644       --
+011b  011_slice_signoff.rst         sign-off, passed   1,017.25     62.8        0.0        8.0         0         0      7,644       --
+014   014_slice_eco_round1.rst      sign-off, passed   986.43       31.9        0.0        9.6         0         0      7,645       0.04%
+====  ============================  =================  ===========  ==========  =========  ==========  ========  =====  ==========  ========
 
 Global placement ended each placement run at an overflow of 0.10, the
 placer's target. Runs 001, 003 and 004 synthesized the RTL of commit
@@ -41,4 +44,5 @@ placer's target. Runs 001, 003 and 004 synthesized the RTL of commit
 being edited at the time. Runs 008 to 011 synthesized the RTL of commit
 80b5a63 with 12 scan chains. Runs 010 and 011 give the sign-off command's
 own figures, for the layout of run 008 and for the one rebuilt after run
-010.
+010. Run 014 is a timing ECO on the routed base of run 011 and gives the
+sign-off command's figures at the raised period.

@@ -17,3 +17,22 @@ cfe_slice,setup_slack_ns,0.06276
 cfe_slice,synth_cells,37502
 cfe_slice,timed_endpoints,45270
 cfe_slice,wire_length_um,243533
+cfe_slice-eco,bench_cycles,22785
+cfe_slice-eco,bench_factorizations_per_us,101.38
+cfe_slice-eco,bench_fill_subcarriers,363
+cfe_slice-eco,bench_records_lost_in_resets,153
+cfe_slice-eco,bench_steady_end_ns,19975.2
+cfe_slice-eco,bench_steady_start_ns,4823.6
+cfe_slice-eco,cell_area_um2,7645.27
+cfe_slice-eco,changed_cell_pct,0.04218
+cfe_slice-eco,core_area_um2,16493.3
+cfe_slice-eco,die_area_um2,17068.5
+cfe_slice-eco,excepted_endpoints,0
+cfe_slice-eco,exceptions,2
+cfe_slice-eco,hold_slack_ns,0.009619
+cfe_slice-eco,period_ns,0.98643
+cfe_slice-eco,power_mw,76.3243
+cfe_slice-eco,setup_slack_ns,0.03194
+cfe_slice-eco,synth_cells,37502
+cfe_slice-eco,timed_endpoints,45270
+cfe_slice-eco,wire_length_um,243574

@@ -1,0 +1,96 @@
+{
+  "top": "cfe_slice",
+  "files": [
+    "rtl/common/cfe_ram_128x64.sv",
+    "rtl/common/cfe_regfile_128x64.sv",
+    "rtl/slice/cfe_block_scale.sv",
+    "rtl/slice/cfe_cholesky.sv",
+    "rtl/slice/cfe_factor_banks.sv",
+    "rtl/slice/cfe_factor_port.sv",
+    "rtl/slice/cfe_gram.sv",
+    "rtl/slice/cfe_gram_lane.sv",
+    "rtl/slice/cfe_isr.sv",
+    "rtl/slice/cfe_isr_table.sv",
+    "rtl/slice/cfe_landing.sv",
+    "rtl/slice/cfe_scale_update.sv",
+    "rtl/slice/cfe_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.98643,
+      "target_ns": 0.98643
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "cfe_tb",
+    "files": [
+      "rtl/common/cfe_ram_256x32.sv",
+      "rtl/common/cfe_regfile_64x64.sv",
+      "rtl/top/cfe_axi_slave.sv",
+      "rtl/top/cfe_distributor.sv",
+      "rtl/top/cfe_drain.sv",
+      "rtl/top/cfe_input_port.sv",
+      "rtl/top/cfe_noise_port.sv",
+      "rtl/top/cfe_output_fifo.sv",
+      "rtl/top/cfe_output_port.sv",
+      "rtl/top/cfe_reset_ctrl.sv",
+      "rtl/top/cfe_status.sv",
+      "rtl/top/cfe_top.sv",
+      "sram/fakeregfile_64x64.sv",
+      "sram/fakeram7_256x32.sv",
+      "tb/cfe_tb_pkg.sv",
+      "tb/cfe_stream_check.sv",
+      "tb/cfe_axi_check.sv",
+      "tb/cfe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 6,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=fill",
+      "+test=resets +seed=2",
+      "+test=framing +seed=3",
+      "+test=reset_phase +seed=4",
+      "+test=reset_min +seed=5",
+      "+test=counters +seed=6",
+      "+test=extremes +seed=7",
+      "+test=axi +seed=8",
+      "+test=backpressure +seed=9"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cfe_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/cfe_slice/config.mk",
+    "sdc": [
+      "constraints/cfe_slice.func.sdc",
+      "constraints/cfe_slice.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
