@@ -28,10 +28,9 @@ drain's words to the banks) can cross a bank only on M6, or in the band
 between the banks and the slices. In a 36 um placement, 750 to 826 of the
 strip's nets cross the middle of each of the first three banks, while M6
 over a bank and the 7 um band above it give about 600 tracks by the
-layers' pitches, after the router's 25% reserve. Its report read::
-
-    [INFO GRT-9011] Tightest area (326.0, 22.8) (328.3, 25.1) um: 163% of
-    what detailed routing can fill; 0.9% of the die is above 100%.
+layers' pitches, after the router's 25% reserve. The global router put
+its tightest gcells at (326.0, 22.8) to (328.3, 25.1) um, at 163% of what
+detailed routing can fill, with 0.9% of the die above 100%.
 
 An earlier arrangement, with the banks in three pairs facing each other
 in the middle of the east half, was tried at 36 um on a stand-in of the

@@ -95,10 +95,9 @@ Congestion
 
 The global route left 503 tracks of overflow on 463 gcells, all of them
 horizontal and in the south strip (345 in its east half, 158 in its west
-half). The north margin, the west column and the channels have none::
-
-    [INFO GRT-9011] Tightest area (364.8, 1.1) (367.1, 3.4) um: 105% of
-    what detailed routing can fill; 0.0% of the die is above 100%.
+half). The north margin, the west column and the channels have none. The
+tightest gcells, at (364.8, 1.1) to (367.1, 3.4) um, stood at 105% of
+what detailed routing can fill, and none of the die above 100%.
 
 Sign-off check
 --------------

@@ -35,6 +35,9 @@ Run   Record                        Stage              Period (ps)  WNS (ps)    
 010   010_slice_signoff_first.rst   sign-off           1,017.25     70.5        0.0        9.1         0         0      7,642       --
 011a  011_slice_signoff.rst         sign-off           1,017.25     62.8        0.0        8.0         0         0      7,644       --
 011b  011_slice_signoff.rst         sign-off, passed   1,017.25     62.8        0.0        8.0         0         0      7,644       --
+012a  012_top_clock_tree.rst        clock tree         1,017.25     -182.0      -921.3     6.3         --        --     --          --
+012b  012_top_clock_tree.rst        clock tree         1,017.25     68.8        0.0        10.0        --        --     --          --
+013   013_top_route_base.rst        GDS                1,017.25     15.8        0.0        13.5        8         0      3,530       --
 014   014_slice_eco_round1.rst      sign-off, passed   986.43       31.9        0.0        9.6         0         0      7,645       0.04%
 ====  ============================  =================  ===========  ==========  =========  ==========  ========  =====  ==========  ========
 
@@ -45,4 +48,9 @@ being edited at the time. Runs 008 to 011 synthesized the RTL of commit
 80b5a63 with 12 scan chains. Runs 010 and 011 give the sign-off command's
 own figures, for the layout of run 008 and for the one rebuilt after run
 010. Run 014 is a timing ECO on the routed base of run 011 and gives the
-sign-off command's figures at the raised period.
+sign-off command's figures at the raised period. Runs 012 and 013
+synthesized the top RTL of commit 80b5a63 against the routed slice's
+views, and were timed with the tree on placement estimates (012) and on
+extracted parasitics (013), with hold at the fast corner. The area of
+run 013 is the sign-off command's cell area; those of runs 012a and 012b
+were not measured.
