@@ -353,6 +353,48 @@ $(SLICE_VIEWS)/views.done: $(SLICE_BUILD)/final.done flow/common/write_views.tcl
 -include flow/cfe_top/cfe_top.mk
 
 # ===========================================================================
+# Raised revision and flat timing
+# ===========================================================================
+
+include eco/eco.mk
+include tests/flat/flat.mk
+
+# ===========================================================================
+# Sign-off of every level
+# ===========================================================================
+
+# Both revisions of both levels are rebuilt to GDS, then the sign-off
+# command judges each configuration, one whole run at a time and the slice
+# before the top, and the project's own checks follow on the final
+# netlists. Every item runs even after another has failed, and the target
+# fails if any did.
+SIGNOFF_CONFIGS := cfe_slice cfe_top cfe_slice_eco cfe_top_eco
+SIGNOFF_CHECKS  := slice-place-checks top-checks slice-eco-share top-eco-share \
+                   flat-timing flat-timing-raised \
+                   scan-shift-slice scan-shift-top xprop-rtl xprop-slice xprop-top
+
+# Flat timing of the raised revision reads both levels' ECO netlists and
+# parasitics.
+flat-timing-raised:
+	$(MAKE) --no-print-directory flat-timing FLAT_PERIOD_PS=$(ECO_PERIOD) FLAT_OUT=$(BUILD_DIR)/flat_raised \
+	  FLAT_SLICE_NETLIST=$(ECO_SLICE_VIEWS)/cfe_slice.v FLAT_SLICE_SPEF_SS=$(ECO_SLICE_VIEWS)/cfe_slice.spef \
+	  FLAT_TOP_NETLIST=$(ECO_TOP)/final.v FLAT_TOP_SPEF_SS=$(ECO_TOP_SPEF)
+
+.PHONY: signoff flat-timing-raised
+signoff: slice-final slice-views top-final slice-eco top-eco
+	status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml || status=1; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check \
+	    SCAN_SLICE_NETLIST=$(SLICE_WORK)/base/final.v SCAN_TOP_NETLIST=$(BUILD_DIR)/cfe_top/base/final.v \
+	    XPROP_SLICE_NETLIST=$(SLICE_WORK)/base/final.v XPROP_TOP_NETLIST=$(BUILD_DIR)/cfe_top/base/final.v \
+	    || status=1; \
+	done; \
+	exit $$status
+
+# ===========================================================================
 # Continuous integration
 # ===========================================================================
 
