@@ -59,7 +59,8 @@ The table below lists the findings of the first review of the plan.
      - The RTL is pipelined for the raised period, and the slice is placed at
        986.43 ps before freeze. The eight-cycle loop is adopted before freeze
        if the ten-cycle one misses.
-     - flow run of the slice placed at 986.43 ps (``runs/``).
+     - runs 004 (slice placed at 986.43 ps, +61.4 ps), 009 (routed at
+       986.43 ps, +31.9 ps) and 014 (raised revision signed off).
    * - R4
      - A clk-rate event pulse launched on an even clk edge is high only until
        the next clk edge, so axi_clk never samples it. A counter on axi_clk
@@ -85,14 +86,17 @@ The table below lists the findings of the first review of the plan.
      - The base closes at 0.95% in a slice and 1.90% at the top at most, and
        the drop is also checked at the raised period's activity before
        freeze.
-     - full sign-off runs of both levels at both periods (not yet run).
+     - slice: sign-off runs 011b (0.75% at the base) and 014 (at the
+       raised period). Top: not yet signed off, listed in
+       ``signoff/pending``.
    * - R7
      - About 4,500 scan flops and 25,500 other cells fill 61% of the first
        80 x 128 um slice.
      - medium
      - The slice is planned at about 86 x 138 um and the die at about
        395 x 180 um, and the outline is fixed at freeze from measured areas.
-     - first synthesis and floorplan, cell areas per unit (``runs/``).
+     - runs 001 (cell areas per unit) and 003 (52.9% at the floorplan).
+       The measured slice is 103.464 x 164.970 um.
    * - R8
      - A scale issued four cycles after a diagonal step would meet it on a
        shared multiplier, slip a round, and let a later subcarrier finish
@@ -109,8 +113,8 @@ The table below lists the findings of the first review of the plan.
      - medium
      - A third column is estimated at about 3,000 cells. C is set by the cell
        count within 2 to 3.
-     - first synthesis at C = 2 and C = 3 (``runs/``), and bench run
-       ``test=workload`` printing the throughput.
+     - run 001 (37,386 cells at C = 2, 43,404 at C = 3; C = 2 chosen),
+       and bench run ``test=workload`` printing 98.3 per us.
    * - R10
      - Slices use M1 to M6 and the top's M7 runs north to south, so scan_en
        to four slices, and axi_clk and axi_rst_n from a north-middle pin to
@@ -118,8 +122,8 @@ The table below lists the findings of the first review of the plan.
      - medium
      - A north margin of about 6 um carries the east-west top nets, and
        axi_clk and axi_rst_n have their pins above the west column.
-     - global route of the top with no overflow in the north margin (not yet
-       run).
+     - run 013: no overflow in the north margin. Eight tracks remain in
+       the south strip, listed in ``signoff/pending``.
 
 2 Second review
 ===============
@@ -154,7 +158,8 @@ The cases below came from a second reading of the plan.
      - The integration notes bound the skew between the two clock pins, and
        the constraints add that bound to the setup and hold uncertainty of
        every path between clk and axi_clk.
-     - sdc of the top (constraints), and the integration notes.
+     - the 10 ps skew in the top's constraints, held by its early
+       sign-off run in CI, and the integration notes.
    * - S3
      - The pre-freeze check lets the slice come within 5% of 986.43 ps, so a
        ten-cycle loop at 1,030 ps passes, although it misses even the base
@@ -163,4 +168,5 @@ The cases below came from a second reading of the plan.
      - The slice must meet 986.43 ps after placement and timing repair, or
        the eight-cycle loop is adopted. Before the base database is frozen,
        its misses at 986.43 ps are checked against the 4% allowance.
-     - flow run of the slice placed at 986.43 ps (``runs/``).
+     - runs 004, 009 and 014: the slice meets 986.43 ps after placement
+       and after routing, and its ECO round changed 0.04% of its cells.
