@@ -415,8 +415,8 @@ ci-top: slice-views top-checks top-early
 # Each group gets a folder of its own, so that CI never empties the folder
 # of a whole sign-off run.
 ci-signoff:
-	$(SIGNOFF) run signoff/cfe_slice.toml --only lock,design,bench --out $(CI_SIGNOFF)/cfe_slice
-	$(SIGNOFF) run signoff/cfe_top.toml --only lock,design,bench --out $(CI_SIGNOFF)/cfe_top
+	$(SIGNOFF) run signoff/cfe_slice.toml --only lock,design,bench,coverage --out $(CI_SIGNOFF)/cfe_slice
+	$(SIGNOFF) run signoff/cfe_top.toml --only lock,design,bench,coverage --out $(CI_SIGNOFF)/cfe_top
 
 ci-model:
 	$(PYTHON) -m pytest -q tests/model
