@@ -39,6 +39,7 @@ Run   Record                        Stage              Period (ps)  WNS (ps)    
 012b  012_top_clock_tree.rst        clock tree         1,017.25     68.8        0.0        10.0        --        --     --          --
 013   013_top_route_base.rst        GDS                1,017.25     15.8        0.0        13.5        8         0      3,530       --
 014   014_slice_eco_round1.rst      sign-off, passed   986.43       31.9        0.0        9.6         0         0      7,645       0.04%
+015   015_flat_timing.rst           flat timing        1,017.25     16.0        0.0        9.2         --        --     --          --
 ====  ============================  =================  ===========  ==========  =========  ==========  ========  =====  ==========  ========
 
 Global placement ended each placement run at an overflow of 0.10, the
@@ -54,3 +55,7 @@ views, and were timed with the tree on placement estimates (012) and on
 extracted parasitics (013), with hold at the fast corner. The area of
 run 013 is the sign-off command's cell area; those of runs 012a and 012b
 were not measured.
+
+Run 015 is the flat timing check of both levels' routed bases. Its WNS is
+the setup slack between registers at SS and its hold the FF corner's,
+across the slice boundaries and inside each level.
