@@ -357,7 +357,7 @@ $(SLICE_VIEWS)/views.done: $(SLICE_BUILD)/final.done flow/common/write_views.tcl
 # ===========================================================================
 
 include eco/eco.mk
--include tests/flat/flat.mk
+include tests/flat/flat.mk
 
 # ===========================================================================
 # Sign-off of every level
