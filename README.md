@@ -51,6 +51,7 @@ run).
 | Scan chains | 1,000 flops at most | slice 896, top 759 | scan shift check | met |
 | Static IR, slice | 0.95% | 0.75% VSS, 0.69% VDD | 011b | met |
 | Static IR, top | 1.90% | not signed off | | open |
+| Flat timing, both levels, base | no negative slack | +16.0 ps setup SS, +9.2 ps hold FF | 015 | met |
 | Global route overflow, top | none | 8 tracks in the south strip, none in the north margin | 013 | open |
 
 ## Building
