@@ -37,9 +37,10 @@ Run   Record                        Stage              Period (ps)  WNS (ps)    
 011b  011_slice_signoff.rst         sign-off, passed   1,017.25     62.8        0.0        8.0         0         0      7,644       --
 012a  012_top_clock_tree.rst        clock tree         1,017.25     -182.0      -921.3     6.3         --        --     --          --
 012b  012_top_clock_tree.rst        clock tree         1,017.25     68.8        0.0        10.0        --        --     --          --
-013   013_top_route_base.rst        GDS                1,017.25     15.8        0.0        13.5        8         0      3,530       --
+013   013_top_route_base.rst        GDS                1,017.25     15.8        0.0        13.5        8         0      3,537       --
 014   014_slice_eco_round1.rst      sign-off, passed   986.43       31.9        0.0        9.6         0         0      7,645       0.04%
 015   015_flat_timing.rst           flat timing        1,017.25     16.0        0.0        9.2         --        --     --          --
+016   016_top_signoff.rst           sign-off, open     1,017.25     30.5        0.0        13.4        8         0      3,537       --
 ====  ============================  =================  ===========  ==========  =========  ==========  ========  =====  ==========  ========
 
 Global placement ended each placement run at an overflow of 0.10, the
@@ -52,7 +53,8 @@ own figures, for the layout of run 008 and for the one rebuilt after run
 sign-off command's figures at the raised period. Runs 012 and 013
 synthesized the top RTL of commit 80b5a63 against the routed slice's
 views, and were timed with the tree on placement estimates (012) and on
-extracted parasitics (013), with hold at the fast corner. The area of
+extracted parasitics (013), with hold at the fast corner. Run 016 gives
+the sign-off command's figures for the layout of run 013. The area of
 run 013 is the sign-off command's cell area; those of runs 012a and 012b
 were not measured.
 

@@ -36,3 +36,21 @@ cfe_slice-eco,setup_slack_ns,0.03194
 cfe_slice-eco,synth_cells,37502
 cfe_slice-eco,timed_endpoints,45270
 cfe_slice-eco,wire_length_um,243574
+cfe_top,bench_cycles,22785
+cfe_top,bench_factorizations_per_us,98.3
+cfe_top,bench_fill_subcarriers,363
+cfe_top,bench_records_lost_in_resets,153
+cfe_top,bench_steady_end_ns,20599.3
+cfe_top,bench_steady_start_ns,4974.4
+cfe_top,cell_area_um2,3536.51
+cfe_top,core_area_um2,99530.3
+cfe_top,die_area_um2,101000
+cfe_top,excepted_endpoints,0
+cfe_top,exceptions,2
+cfe_top,hold_slack_ns,0.013448
+cfe_top,period_ns,1.01725
+cfe_top,power_mw,372.531
+cfe_top,setup_slack_ns,0.030494
+cfe_top,synth_cells,11898
+cfe_top,timed_endpoints,27018
+cfe_top,wire_length_um,327843

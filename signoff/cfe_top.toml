@@ -9,9 +9,10 @@ patience = 2
 # axi_clk is clk divided by two in the SoC, rising with every other clk edge
 related_clocks = [["clk", "axi_clk"]]
 
-# The slice views that the top's flow takes (TOP_SLICE_VIEWS)
+# The slice views that the top's flow takes (TOP_SLICE_VIEWS): the routed
+# slice's, as the top's build folder holds them
 [vars]
-slice_views = "build/cfe_top/slice_views"
+slice_views = "build/cfe_top/slice_routed"
 
 [files]
 synth = "build/cfe_top/base/synth/netlist.v"
@@ -60,6 +61,17 @@ gds  = "$slice_views/cfe_slice.gds"
 lib  = { slow = "$slice_views/cfe_slice_slow.lib", typical = "$slice_views/cfe_slice_typical.lib", fast = "$slice_views/cfe_slice_fast.lib" }
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+# Registers are 32 bits wide at byte addresses, and the register map
+# ignores address bits 1 and 0.
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the AXI4-Lite register map ignores address bits 1 and 0"
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 
@@ -76,3 +88,13 @@ reason = "flops are swapped to scan flops after the floorplan, and the top's own
 [[rebuilt]]
 committed = "signoff/cfe_top.sources.toml"
 built     = "build/cfe_top/base/cfe_top.sources.toml"
+
+# ---------------------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------------------
+
+# The base closes at 1.90% of static drop, under the top's 2.0% share, so
+# that the frozen grid still holds the raised revision's 3% more power.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.90
