@@ -25,10 +25,12 @@ slices (`runs/`).
 
 The slice is signed off at the base period (SIGNOFF PASS, run 011b) and at
 the raised period after its ECO round (SIGNOFF PASS, run 014). The top level
-is routed to GDS at the base period (run 013) but is not signed off: its
-open items stand in `signoff/pending` with their figures, and the top's
-raised revision is not yet signed off. The design as a whole is therefore
-not signed off.
+is routed to GDS at the base period, and its whole sign-off run (016) ends
+SIGNOFF OPEN with 26 checks passed: the open items stand in
+`signoff/pending` with their figures. The top's raised revision is not yet
+signed off, and the DRC markers that the top's run finds inside the slices
+reopen the slice as well. The design as a whole is therefore not signed
+off.
 
 The table below compares the specification's targets with the measured
 results. Each figure names the run that produced it, and each run record in
@@ -41,7 +43,7 @@ run).
 | Slice setup / hold, base | 1,017.25 ps | +62.8 ps SS / +8.0 ps FF | 011b | signed off |
 | Slice setup / hold, raised | 986.43 ps | +31.9 ps SS / +9.6 ps FF | 014 | signed off |
 | Slice ECO changed cells | 4% at most | 0.04% (19 hold buffers) | 014 | met |
-| Top setup / hold, base | 1,017.25 ps | +15.8 ps SS / +13.5 ps FF, flow's timing | 013 | routed, not signed off |
+| Top setup / hold, base | 1,017.25 ps | +30.5 ps SS / +13.4 ps FF | 016 | met, sign-off open |
 | Top raised revision | 986.43 ps | not signed off | | open |
 | Slice cells | about 30,000 | 37,502 after synthesis, 45,026 placed | 011b | over the plan |
 | Slice utilization at start | 53% | 52.9% | 003 | met |
@@ -50,7 +52,8 @@ run).
 | SLVT share per level | 35% at most | slice 6.3%, top 1.6% | 003, 007 | met |
 | Scan chains | 1,000 flops at most | slice 896, top 759 | scan shift check | met |
 | Static IR, slice | 0.95% | 0.75% VSS, 0.69% VDD | 011b | met |
-| Static IR, top | 1.90% | not signed off | | open |
+| Static IR, top | 1.90% | 2.64% VDD, 2.50% VSS, each slice's power on one node | 016 | open |
+| DRC, both levels | no marker | slice clean in its 36 windows; top finds 1,023 M4.W.3 markers inside the slices | 011b, 016 | open |
 | Flat timing, both levels, base | no negative slack | +16.0 ps setup SS, +9.2 ps hold FF | 015 | met |
 | Global route overflow, top | none | 8 tracks in the south strip, none in the north margin | 013 | open |
 
