@@ -2,9 +2,9 @@
 .. specification.rst : Irbid-CFE block specification and plan
 .. ===========================================================================
 
-=====================================
+======================================
 Irbid-CFE channel-factorization engine
-=====================================
+======================================
 
 1 Function
 ==========
@@ -460,14 +460,14 @@ diagonal is complete after row 15.
 At C = 3 each lane owns one accumulator and one entry at a time. The table
 below gives the 27 rows.
 
-==========  ==================  ===================  ===================  ==============================
-Rows        Lane 0              Lane 1               Lane 2               Bank reads
-==========  ==================  ===================  ===================  ==============================
-0 - 7       G00, antenna r      G11                  G22                  banks 0 to 2 in even rows
-8 - 10      G33                 G33 (part)           G33 (part)           bank 3, word 1 already in row 7
-11 - 18     G01, antenna r - 11 G12                  G23                  all banks in odd rows
-19 - 26     G02, antenna r - 19 G13                  G03                  all banks in odd rows
-==========  ==================  ===================  ===================  ==============================
+==========  =====================  ============  ============  ===============================
+Rows        Lane 0                 Lane 1        Lane 2        Bank reads
+==========  =====================  ============  ============  ===============================
+0 - 7       G00, antenna r         G11           G22           banks 0 to 2 in even rows
+8 - 10      G33                    G33 (part)    G33 (part)    bank 3, word 1 already in row 7
+11 - 18     G01, antenna r - 11    G12           G23           all banks in odd rows
+19 - 26     G02, antenna r - 19    G13           G03           all banks in odd rows
+==========  =====================  ============  ============  ===============================
 
 In rows 8 to 10 bank 3 holds two words in the operand slots, and the parts of
 G33 formed by lanes 1 and 2 are added to that of lane 0 at the flush. The last

@@ -73,6 +73,17 @@ lib    = { slow = "$slice_views/cfe_slice_slow.lib", typical = "$slice_views/cfe
 report = "build/signoff/cfe_slice-eco/report.json"
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+# Registers are 32 bits wide at byte addresses, and the register map
+# ignores address bits 1 and 0.
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the AXI4-Lite register map ignores address bits 1 and 0"
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 
