@@ -66,11 +66,24 @@ their pins.
 Sign-off
 --------
 
-The whole run of ``signoff run signoff/cfe_top_eco.toml`` at the raised
-period had not finished when this record was written, so the raised top
-is not signed off and no sign-off figure is given for it here. The flow's
-figures are those above: setup 8.2 ps at SS at 986.43 ps after
-extraction, 0.05% of the cells changed.
+The whole run of ``signoff run signoff/cfe_top_eco.toml --record`` at the
+raised period ended SIGNOFF FAIL on the three checks that the base top
+also misses, for the same causes, and they stand in ``signoff/pending``
+under ``cfe_top-eco``: gatesim (the slice engine's assertions), ir (2.69%
+on the worst rail, each slice's power on one node) and drc (M4.W.3 inside
+the slices). The frozen check and the 4% goal passed. The sign-off
+command's figures are below.
+
+==================================  ==========
+Figure                              Value
+==================================  ==========
+Period (ps)                         986.43
+Setup slack, SS (ps)                28.0
+Hold slack (ps)                     9.1
+Cells added / resized / moved       2 / 9 / 3
+Router violations                   0
+Static drop, worst rail (%)         2.69
+==================================  ==========
 
 What is unchecked
 -----------------

@@ -41,7 +41,7 @@ Run   Record                        Stage              Period (ps)  WNS (ps)    
 014   014_slice_eco_round1.rst      sign-off, passed   986.43       31.9        0.0        9.6         0         0      7,645       0.04%
 015   015_flat_timing.rst           flat timing        1,017.25     16.0        0.0        9.2         --        --     --          --
 016   016_top_signoff.rst           sign-off, open     1,017.25     30.5        0.0        13.4        8         0      3,537       --
-017   017_top_eco_round1.rst        ECO round, routed  986.43       8.2         0.0        --          --        0      --          0.05%
+017   017_top_eco_round1.rst        sign-off, failed   986.43       28.0        0.0        9.1         --        0      --          0.05%
 ====  ============================  =================  ===========  ==========  =========  ==========  ========  =====  ==========  ========
 
 Global placement ended each placement run at an overflow of 0.10, the

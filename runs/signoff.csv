@@ -54,3 +54,22 @@ cfe_top,setup_slack_ns,0.030494
 cfe_top,synth_cells,11898
 cfe_top,timed_endpoints,27018
 cfe_top,wire_length_um,327843
+cfe_top-eco,bench_cycles,22785
+cfe_top-eco,bench_factorizations_per_us,101.38
+cfe_top-eco,bench_fill_subcarriers,363
+cfe_top-eco,bench_records_lost_in_resets,153
+cfe_top-eco,bench_steady_end_ns,19975.2
+cfe_top-eco,bench_steady_start_ns,4823.6
+cfe_top-eco,cell_area_um2,3536.77
+cfe_top-eco,changed_cell_pct,0.0574618
+cfe_top-eco,core_area_um2,99530.3
+cfe_top-eco,die_area_um2,101000
+cfe_top-eco,excepted_endpoints,0
+cfe_top-eco,exceptions,2
+cfe_top-eco,hold_slack_ns,0.009098
+cfe_top-eco,period_ns,0.98643
+cfe_top-eco,power_mw,380.168
+cfe_top-eco,setup_slack_ns,0.028034
+cfe_top-eco,synth_cells,11898
+cfe_top-eco,timed_endpoints,27018
+cfe_top-eco,wire_length_um,327853

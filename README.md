@@ -44,7 +44,7 @@ run).
 | Slice setup / hold, raised | 986.43 ps | +31.9 ps SS / +9.6 ps FF | 014 | signed off |
 | Slice ECO changed cells | 4% at most | 0.04% (19 hold buffers) | 014 | met |
 | Top setup / hold, base | 1,017.25 ps | +30.5 ps SS / +13.4 ps FF | 016 | met, sign-off open |
-| Top raised revision | 986.43 ps | not signed off | | open |
+| Top raised revision | 986.43 ps | +28.0 ps SS / +9.1 ps hold, 0.05% of cells changed; fails gatesim, ir and drc as the base does | 017 | open |
 | Slice cells | about 30,000 | 37,502 after synthesis, 45,026 placed | 011b | over the plan |
 | Slice utilization at start | 53% | 52.9% | 003 | met |
 | Channels between slices | 12 um at most | 10.008 um | 007 | met |
