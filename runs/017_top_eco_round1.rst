@@ -35,10 +35,13 @@ status flags, and the status snapshot paths met by little::
     u_status.snapshot_q[2]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1370.91 1370.74    0.17 (MET)
 
 Setup repair took the seven ends below the 5 ps margin to slack by
-resizing eight cells, four of them down, among them two hold buffers on
-the same paths. Hold repair padded five ends that met hold narrowly with
-two buffers and one resize. One cell of the base was moved by the repair,
-and the 29 touched nets were routed again with no violation left. After
+resizing eight cells, four up and four down. Hold repair padded five
+ends that met hold narrowly with two buffers and one resize. Three of the
+nine resized cells are hold buffers of the base, taken from BUFx4 to
+BUFx2. The repair moved one hold buffer of the base (hold8951, by
+0.054 um) and placed the two flops that it upsized to SDFHx4 anew, the
+detailed placement after it displaced nothing, and the 29 touched nets
+were routed again with no violation left. After
 extraction the worst setup path was::
 
     u_status.record_count_q[30]$_DFFE_PP_/D (SDFHx2_ASAP7_75t_R) 1376.89 1368.72    8.17 (MET)
@@ -71,7 +74,12 @@ raised period ended SIGNOFF FAIL on the three checks that the base top
 also misses, for the same causes, and they stand in ``signoff/pending``
 under ``cfe_top-eco``: gatesim (the slice engine's assertions), ir (2.69%
 on the worst rail, each slice's power on one node) and drc (M4.W.3 inside
-the slices). The frozen check and the 4% goal passed. The sign-off
+the slices). The frozen check and the 4% goal passed. The command counted 14 changed cells
+(0.057%): 2 added, 9 resized and 3 moved, where ``eco/changed_cells.py``
+counts 12 (0.05%), because it lists a resized cell that also moved only as
+resized. A comparison of the command's start and final DEF files lists the
+3 moved cells: hold8951 and the flops ``u_axi_slave.request_index_q[0]``
+and ``[2]``. The sign-off
 command's figures are below.
 
 ==================================  ==========

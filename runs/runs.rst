@@ -41,7 +41,7 @@ Run   Record                        Stage              Period (ps)  WNS (ps)    
 014   014_slice_eco_round1.rst      sign-off, passed   986.43       31.9        0.0        9.6         0         0      7,645       0.04%
 015   015_flat_timing.rst           flat timing        1,017.25     16.0        0.0        9.2         --        --     --          --
 016   016_top_signoff.rst           sign-off, open     1,017.25     30.5        0.0        13.4        8         0      3,537       --
-017   017_top_eco_round1.rst        sign-off, failed   986.43       28.0        0.0        9.1         --        0      --          0.05%
+017   017_top_eco_round1.rst        sign-off, failed   986.43       28.0        0.0        9.1         --        0      3,537       0.05%
 ====  ============================  =================  ===========  ==========  =========  ==========  ========  =====  ==========  ========
 
 Global placement ended each placement run at an overflow of 0.10, the
@@ -56,8 +56,10 @@ synthesized the top RTL of commit 80b5a63 against the routed slice's
 views, and were timed with the tree on placement estimates (012) and on
 extracted parasitics (013), with hold at the fast corner. Run 016 gives
 the sign-off command's figures for the layout of run 013. The area of
-run 013 is the sign-off command's cell area; those of runs 012a and 012b
-were not measured.
+run 013 is the sign-off command's cell area, and that of run 017 too; those of runs 012a and 012b
+were not measured. Run 017's incremental global route prints no
+overflow figure, so its overflow is left open (--); its detailed route
+ended with no violation.
 
 Run 015 is the flat timing check of both levels' routed bases. Its WNS is
 the setup slack between registers at SS and its hold the FF corner's,
