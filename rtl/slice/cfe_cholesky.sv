@@ -522,9 +522,25 @@ module cfe_cholesky (
   // ==========================================================================
 
   // Slot numbers and the turn count exist for the checks below only.
+  //
+  // The checks hold from the first reset on. Before it, the slice's state
+  // is whatever power-up gave (a gate-level run starts at random or all
+  // ones, and at the top the slice reset arrives some cycles after the
+  // top's own), so a check armed only by rst_n being high could fire on
+  // that state. reset_seen starts at 0 by its declaration, which a
+  // simulation keeps however it fills the other variables, and rises once
+  // rst_n has been sampled low. It feeds only the checks, so synthesis,
+  // which reads no assertions, drops it with the other check registers.
+  logic       reset_seen = 1'b0;
   logic [3:0] turn_index;
   logic [3:0] slot_number [SLOTS];
   logic [3:0] stage_slot  [1:9];
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -550,41 +566,41 @@ module cfe_cholesky (
   end
 
   // Slot t mod 10 has its turn in cycle t.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     slot_number[0] == turn_index);
 
   // Every stage holds the instruction of the slot whose turn was that many
   // cycles ago, so no two instructions share a stage or a slot.
   for (genvar j = 1; j <= 9; j++) begin : g_stage_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       stage_valid[j] |-> (5'(stage_slot[j]) == (5'(turn_index) + 5'(SLOTS - j)) % 5'(SLOTS)));
   end
 
   // Stages 5, 7 and 10 read their operands from the positions of their own
   // slot, and stage 10 writes back to the slot that issued nine cycles
   // before, whose next turn follows.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     stage_valid[4] |-> (slot_number[SCALE_POSITION] == stage_slot[4]));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     stage_valid[6] |-> (slot_number[LEFT_POSITION] == stage_slot[6]));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     stage_valid[9] |-> (slot_number[TARGET_POSITION] == stage_slot[9]) && (stage_slot[9] == $past(turn_index, 9)));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     stage_valid[9] == $past(issue_q, 9));
 
   // A turn loads, issues or hands off, never two of them, and a record
   // leaves in the cycle after its last instruction wrote back.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $onehot0({load_take, issue_q, handoff_q}));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     handoff_q |-> $past(stage_valid[9] && (stage_step[9] == LAST_STEP)));
 
   // Block scaling keeps every pivot below 2^20, and the updates only lower it.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (issue_q && decode(slot_step[0]).root && !clamp) |-> !pivot_word[20]);
 
 endmodule
