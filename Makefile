@@ -144,7 +144,7 @@ $(SLICE_BUILD)/synth.done: $(SLICE_BUILD)/synth.stamp
 $(SLICE_BUILD)/floorplan.stamp: $(SLICE_BUILD)/synth.done FORCE
 	@$(STAMP) $@ $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_FLOW_FILES) flow/cfe_slice/floorplan.py \
 	  flow/cfe_slice/pins.tcl flow/cfe_slice/macro_place.tcl flow/cfe_slice/pdn.tcl \
-	  flow/common/scan_swap.tcl --value "$(SLICE_PERIOD) $(LAYOUT_DONT_USE)"
+	  flow/cfe_slice/pdn_vias.tcl flow/common/scan_swap.tcl --value "$(SLICE_PERIOD) $(LAYOUT_DONT_USE)"
 
 $(SLICE_BUILD)/floorplan.done: $(SLICE_BUILD)/floorplan.stamp
 	@$(PYTHON) flow/cfe_slice/floorplan.py --netlist $(SLICE_NETLIST) --lef $(SLICE_LEFS) \

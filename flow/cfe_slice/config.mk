@@ -54,6 +54,7 @@ export MACRO_PLACE_HALO    = $(SLICE_KEEPOUT) $(SLICE_KEEPOUT)
 export MACRO_ROWS_HALO_X   = $(SLICE_KEEPOUT)
 export MACRO_ROWS_HALO_Y   = $(SLICE_KEEPOUT)
 export PDN_TCL             = $(SLICE_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(SLICE_FLOW_DIR)/pdn_vias.tcl
 
 export PRE_FLOORPLAN_TCL  = $(COMMON_FLOW_DIR)/repair_settings.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
