@@ -9,8 +9,21 @@
 # the step after global routing leaves (post_global_route.tcl).
 #
 # The functional constraints hold scan_en by case analysis, which hides
-# its tree from the repair, while sign-off holds all 5,300 test enables
-# to the slew limit in both modes. This session takes scan_en as free.
+# its tree and the scan inputs' hold from the repair, while sign-off holds
+# all 5,300 test enables to the slew limit in both modes and times shift.
+# The first session takes scan_en as free, for the limits and hold. Its
+# setup slack is that of scan_en's own paths (about -2,100 ps against the
+# functional input budget, which shift mode does not use), so it is told
+# not to chase setup. The hold buffers that it adds can lengthen
+# functional paths: the first top layout on the rebuilt slice (record 019)
+# missed setup by 17.3 ps on a noise RAM address that way. A second
+# session in functional mode therefore repairs setup toward the raised
+# period, and hold again.
 unset_case_analysis [get_ports scan_en]
-repair_routed_timing -setup_margin 0 -hold_margin $::env(CFE_TOP_HOLD_MARGIN_PS) \
+repair_routed_timing -setup_margin -10000 -hold_margin $::env(CFE_TOP_HOLD_MARGIN_PS) \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+set_case_analysis 0 [get_ports scan_en]
+repair_routed_timing -setup_margin $::env(CFE_TOP_SETUP_MARGIN_PS) \
+    -hold_margin $::env(CFE_TOP_HOLD_MARGIN_PS) \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
