@@ -5,18 +5,18 @@ cfe_slice,bench_fill_subcarriers,363
 cfe_slice,bench_records_lost_in_resets,153
 cfe_slice,bench_steady_end_ns,20599.3
 cfe_slice,bench_steady_start_ns,4974.4
-cfe_slice,cell_area_um2,7643.89
+cfe_slice,cell_area_um2,7616.55
 cfe_slice,core_area_um2,16493.3
 cfe_slice,die_area_um2,17068.5
 cfe_slice,excepted_endpoints,0
 cfe_slice,exceptions,2
-cfe_slice,hold_slack_ns,0.008025
+cfe_slice,hold_slack_ns,0.009481
 cfe_slice,period_ns,1.01725
-cfe_slice,power_mw,74.7263
-cfe_slice,setup_slack_ns,0.06276
+cfe_slice,power_mw,74.3026
+cfe_slice,setup_slack_ns,0.067378
 cfe_slice,synth_cells,37502
 cfe_slice,timed_endpoints,45270
-cfe_slice,wire_length_um,243533
+cfe_slice,wire_length_um,243881
 cfe_slice-eco,bench_cycles,22785
 cfe_slice-eco,bench_factorizations_per_us,101.38
 cfe_slice-eco,bench_fill_subcarriers,363
@@ -42,18 +42,18 @@ cfe_top,bench_fill_subcarriers,363
 cfe_top,bench_records_lost_in_resets,153
 cfe_top,bench_steady_end_ns,20599.3
 cfe_top,bench_steady_start_ns,4974.4
-cfe_top,cell_area_um2,3536.51
+cfe_top,cell_area_um2,3678.85
 cfe_top,core_area_um2,99530.3
 cfe_top,die_area_um2,101000
 cfe_top,excepted_endpoints,0
 cfe_top,exceptions,2
-cfe_top,hold_slack_ns,0.013448
+cfe_top,hold_slack_ns,0.012274
 cfe_top,period_ns,1.01725
-cfe_top,power_mw,372.531
-cfe_top,setup_slack_ns,0.030494
-cfe_top,synth_cells,11898
+cfe_top,power_mw,371.202
+cfe_top,setup_slack_ns,0.046829
+cfe_top,synth_cells,11999
 cfe_top,timed_endpoints,27018
-cfe_top,wire_length_um,327843
+cfe_top,wire_length_um,334391
 cfe_top-eco,bench_cycles,22785
 cfe_top-eco,bench_factorizations_per_us,101.38
 cfe_top-eco,bench_fill_subcarriers,363
