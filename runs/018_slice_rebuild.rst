@@ -74,12 +74,18 @@ Line and branch coverage            100% / 100%      100% / 100%
 ==================================  ===============  ===============
 
 The top's own sign-off on this slice (record 019) checks the landings in
-its wider sample of windows.
+its wider sample of windows. The M4 width rules of the platform's KLayout
+deck (M4.W.1 and M4.W.3), run alone in deep mode outside the project,
+found no marker on the whole GDS of this slice, of its raised revision
+(record 020) and of the merged top. The same two rules found 92 and 174
+M4.W.3 markers in two windows that the sign-off command cut from the
+merged top of run 017, the counts that its own deck reported there.
 
 What is unchecked
 -----------------
 
-The sign-off deck ran on a sample of windows. Paths that touch an SRAM,
+The sign-off deck ran on a sample of windows, and only the M4 width rules
+ran on the whole GDS. Paths that touch an SRAM,
 and the SRAMs' share of power and drop, rest on typical views and are
 estimates. Four control mutants and two of the full draw survive (record
 011 lists the same counts), and these need better tests.
