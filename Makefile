@@ -358,6 +358,7 @@ $(SLICE_VIEWS)/views.done: $(SLICE_BUILD)/final.done flow/common/write_views.tcl
 
 include eco/eco.mk
 include tests/flat/flat.mk
+include flow/cfe_top/ir.mk
 
 # ===========================================================================
 # Sign-off of every level
@@ -370,7 +371,7 @@ include tests/flat/flat.mk
 # fails if any did.
 SIGNOFF_CONFIGS := cfe_slice cfe_top cfe_slice_eco cfe_top_eco
 SIGNOFF_CHECKS  := slice-place-checks top-checks slice-eco-share top-eco-share \
-                   flat-timing flat-timing-raised \
+                   flat-timing flat-timing-raised top-ir-distributed top-ir-distributed-raised \
                    scan-shift-slice scan-shift-top xprop-rtl xprop-slice xprop-top
 
 # Flat timing of the raised revision reads both levels' ECO netlists and

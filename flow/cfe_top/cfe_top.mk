@@ -333,39 +333,6 @@ top-ir-estimate: $(TOP_BUILD)/place.done
 	grep -E "^Net|Total power|Worstcase IR drop|Percentage drop" $(TOP_BUILD)/ir/ir_estimate.log | tee $(TOP_BUILD)/ir/summary.txt
 
 # ---------------------------------------------------------------------------
-# Static drop of the routed top with each slice's current spread over its
-# width (ir_distributed.tcl), against the base's 1.90%. It reads the
-# slice's power and own drop from the slice's sign-off report. It runs in
-# OpenROAD, whose drop analysis the sign-off command also uses, and
-# TOP_IR_PARTS = 1 takes each slice whole, as that analysis does.
-# ---------------------------------------------------------------------------
-
-TOP_IR_PARTS     ?= 24
-TOP_IR_LIMIT_PCT ?= 1.90
-TOP_IR_SLICE_REPORT ?= $(BUILD_DIR)/signoff/cfe_slice/report.json
-TOP_IR_DIR       := $(TOP_BUILD)/ir_distributed_$(TOP_IR_PARTS)
-
-.PHONY: top-ir-distributed
-top-ir-distributed: PNR_THREADS := $(TOP_THREADS)
-top-ir-distributed: $(TOP_BUILD)/final.done
-	rm -rf $(TOP_IR_DIR) && mkdir -p $(TOP_IR_DIR)
-	$(PYTHON) flow/cfe_top/ir_parts.py --lef $(TOP_SLICE_LEF) --parts $(TOP_IR_PARTS) \
-	  --out $(TOP_IR_DIR)/parts.lef --layout $(TOP_IR_DIR)/parts.tcl
-	$(PYTHON) flow/cfe_top/feed_points.py --def $(TOP_BUILD)/final.def --out $(TOP_IR_DIR)/sources.toml \
-	  --vsrc $(TOP_IR_DIR)/feed --supply 0.7
-	$(PYTHON) -c "import json, sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" \
-	  $(TOP_IR_SLICE_REPORT) >$(TOP_IR_DIR)/slice_mw.txt
-	IR_LEFS='$(TOP_LEFS) $(TOP_IR_DIR)/parts.lef' IR_LIBS='$(TOP_IR_LIBS)' IR_DEF=$(TOP_BUILD)/final.def \
-	  IR_SDC=$(TOP_SDC) IR_RC=$(PLATFORM_RC) IR_LAYOUT=$(TOP_IR_DIR)/parts.tcl \
-	  IR_SLICE_MW=$$(cat $(TOP_IR_DIR)/slice_mw.txt) IR_SUPPLY=0.7 IR_VSRC=$(TOP_IR_DIR)/feed \
-	  IR_OUT=$(TOP_IR_DIR)/drop $(OPENROAD) -no_splash -exit -threads $(PNR_THREADS) flow/cfe_top/ir_distributed.tcl \
-	  >$(TOP_IR_DIR)/ir_distributed.log 2>&1 || { tail -n 40 $(TOP_IR_DIR)/ir_distributed.log; exit 1; }
-	grep -E "^ir_distributed:|Worstcase IR drop|Percentage drop" $(TOP_IR_DIR)/ir_distributed.log
-	$(PYTHON) flow/cfe_top/ir_summary.py --prefix $(TOP_IR_DIR)/drop --supply 0.7 \
-	  --slice-report $(TOP_IR_SLICE_REPORT) --limit-pct $(TOP_IR_LIMIT_PCT) --parts $(TOP_IR_PARTS) \
-	  >$(TOP_IR_DIR)/summary.txt; status=$$?; cat $(TOP_IR_DIR)/summary.txt; exit $$status
-
-# ---------------------------------------------------------------------------
 # Sign-off constraints and taps on the placed top
 # ---------------------------------------------------------------------------
 
