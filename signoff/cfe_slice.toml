@@ -69,6 +69,19 @@ stage  = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched into 12 chains after global placement"
 
 # ---------------------------------------------------------------------------
+# Slice port bench
+# ---------------------------------------------------------------------------
+
+# The top level never sends a slice a beat other than beat 0 while no
+# subcarrier is in assembly, so the landing's rule for such beats is tested
+# at the slice's own ports.
+[[extra_bench]]
+top       = "cfe_slice_tb"
+files     = ["tb/cfe_tb_pkg.sv", "tb/cfe_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=landing"]
+
+# ---------------------------------------------------------------------------
 # Goals
 # ---------------------------------------------------------------------------
 
