@@ -42,7 +42,6 @@ Run   Record                        Stage              Period (ps)  WNS (ps)    
 015   015_flat_timing.rst           flat timing        1,017.25     16.0        0.0        9.2         --        --     --          --
 016   016_top_signoff.rst           sign-off, open     1,017.25     30.5        0.0        13.4        8         0      3,537       --
 017   017_top_eco_round1.rst        sign-off, failed   986.43       28.0        0.0        9.1         --        0      3,537       0.05%
-018   018_mutant_survivors.rst      mutants, RTL       1,017.25     --          --         --          --        --     --          --
 ====  ============================  =================  ===========  ==========  =========  ==========  ========  =====  ==========  ========
 
 Global placement ended each placement run at an overflow of 0.10, the
@@ -61,9 +60,6 @@ run 013 is the sign-off command's cell area, and that of run 017 too; those of r
 were not measured. Run 017's incremental global route prints no
 overflow figure, so its overflow is left open (--); its detailed route
 ended with no violation.
-
-Run 018 is the mutants check of both levels, which judges the RTL and
-the testbenches alone, so it has no timing or layout figures.
 
 Run 015 is the flat timing check of both levels' routed bases. Its WNS is
 the setup slack between registers at SS and its hold the FF corner's,

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. 018_mutant_survivors.rst : mutant survivors of the slice and the top
+.. 023_mutant_survivors.rst : mutant survivors of the slice and the top
 .. ===========================================================================
 
 ===================================
-018 Mutant survivors of both levels
+023 Mutant survivors of both levels
 ===================================
 
 The mutants check of both sign-off configurations passed its bars but left
