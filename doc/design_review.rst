@@ -86,9 +86,12 @@ The table below lists the findings of the first review of the plan.
      - The base closes at 0.95% in a slice and 1.90% at the top at most, and
        the drop is also checked at the raised period's activity before
        freeze.
-     - slice: sign-off runs 011b (0.75% at the base) and 014 (at the
-       raised period). Top: not yet signed off, listed in
-       ``signoff/pending``.
+     - slice: sign-off runs 018 (0.67% at the base) and 020 (0.69% at
+       the raised period). Top: the project's distributed drop check
+       (``make top-ir-distributed`` and its raised variant, run 022)
+       reads 1.09% at both periods. The sign-off analysis takes each
+       slice's power at its centre and reads 2.62%, listed in
+       ``signoff/pending`` as a limit of the command.
    * - R7
      - About 4,500 scan flops and 25,500 other cells fill 61% of the first
        80 x 128 um slice.
@@ -122,8 +125,9 @@ The table below lists the findings of the first review of the plan.
      - medium
      - A north margin of about 6 um carries the east-west top nets, and
        axi_clk and axi_rst_n have their pins above the west column.
-     - run 013: no overflow in the north margin. Eight tracks remain in
-       the south strip, listed in ``signoff/pending``.
+     - runs 013 and 019: no overflow in the north margin. One track
+       remains in the south strip (run 019), listed in
+       ``signoff/pending``.
 
 2 Second review
 ===============

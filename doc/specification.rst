@@ -903,3 +903,26 @@ the raised revision while power rises by about 3%, so the base closes at 0.95%
 in a slice and 1.90% at the top at most. Every SRAM counts as 4 mW. The top's
 grid joins the slices' M6 straps from M7 and is fed at points no more than
 50 um apart, at the pitch of the SoC grid above it, never over whole straps.
+
+The following table lists each level's grid.
+
+=====  =============================  ===========================================
+Level  Layer                          Straps
+=====  =============================  ===========================================
+slice  M1, M2                         rails on every row
+slice  M5                             0.120 um pairs at a 5.40 um pitch
+slice  M5 over the banks              0.216 um pairs at a 2.70 um pitch
+slice  M6 (supply pins)               0.288 um pairs at a 10.80 um pitch
+top    M1, M2, M5, M6                 as the slice, M6 at a 5.40 um pitch
+top    M7                             0.544 um pairs at a 2.16 um pitch
+=====  =============================  ===========================================
+
+The banks carry their supply on M4 bars 0.096 um tall and have no bars in
+their layouts. The vias from the banks' M5 straps therefore stand alone on
+M4, and their landings are drawn 0.092 um tall, because an M4 width that is
+an even multiple of 0.024 um breaks the design rules.
+
+A slice draws its current across the whole width of its straps. The drop
+at the top is judged with each slice's power shared over 24 columns of its
+straps, and the slice's own drop, computed with its pins held ideal, adds
+to the drop at its pins.

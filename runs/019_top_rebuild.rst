@@ -54,8 +54,8 @@ feed points, where a slice draws its current across its 101 um of straps.
 This is a limit of the command, so both rows in ``signoff/pending`` start
 with ``tool:``. The project's own check, ``make top-ir-distributed``, runs
 the same solver with the kit's resistances and the same feed points, with
-each slice's straps cut into 24 columns of 4.2 um (the VDD strap pitch of
-M7 is 4.32 um) that share its power::
+each slice's straps cut into 24 columns of 4.2 um (two pitches of the
+top's M7 straps) that share its power::
 
     VDD: top cells and SRAMs 1.091% at u_output_bank3.u_macro (368.212, 15.024);
          slice pins 0.219% at u_slice2_part11, with the slice's own 0.888%; worst 1.091% PASS

@@ -42,6 +42,13 @@ Run   Record                        Stage              Period (ps)  WNS (ps)    
 015   015_flat_timing.rst           flat timing        1,017.25     16.0        0.0        9.2         --        --     --          --
 016   016_top_signoff.rst           sign-off, open     1,017.25     30.5        0.0        13.4        8         0      3,537       --
 017   017_top_eco_round1.rst        sign-off, failed   986.43       28.0        0.0        9.1         --        0      3,537       0.05%
+018   018_slice_rebuild.rst         sign-off, passed   1,017.25     67.4        0.0        9.5         0         0      7,617       --
+019   019_top_rebuild.rst           sign-off, open     1,017.25     46.8        0.0        12.3        1         0      3,679       --
+020   020_slice_eco_rebuilt.rst     sign-off, passed   986.43       36.6        0.0        9.5         --        0      7,618       0.05%
+021   021_top_eco_rebuilt.rst       sign-off, open     986.43       19.5        0.0        12.3        --        0      3,679       0.08%
+022a  022_flat_and_own_checks.rst   flat timing        1,017.25     32.5        0.0        9.5         --        --     --          --
+022b  022_flat_and_own_checks.rst   flat timing        986.43       5.8         0.0        9.5         --        --     --          --
+023   023_mutant_survivors.rst      mutants, RTL       1,017.25     --          --         --          --        --     --          --
 ====  ============================  =================  ===========  ==========  =========  ==========  ========  =====  ==========  ========
 
 Global placement ended each placement run at an overflow of 0.10, the
@@ -60,6 +67,13 @@ run 013 is the sign-off command's cell area, and that of run 017 too; those of r
 were not measured. Run 017's incremental global route prints no
 overflow figure, so its overflow is left open (--); its detailed route
 ended with no violation.
+
+Runs 018 to 022 were made on the RTL of commit 4288a47, at which RTL
+freeze is declared, and give the sign-off command's figures for runs 018
+to 021 and the project's flat timing for run 022. Runs 020 and 021 are
+the ECO rounds on the routed bases of runs 018 and 019, whose incremental
+global routes print no overflow figure. Run 023 is the mutants check of
+both levels, which judges the RTL and the testbenches alone.
 
 Run 015 is the flat timing check of both levels' routed bases. Its WNS is
 the setup slack between registers at SS and its hold the FF corner's,

@@ -23,19 +23,19 @@ cfe_slice-eco,bench_fill_subcarriers,363
 cfe_slice-eco,bench_records_lost_in_resets,153
 cfe_slice-eco,bench_steady_end_ns,19975.2
 cfe_slice-eco,bench_steady_start_ns,4823.6
-cfe_slice-eco,cell_area_um2,7645.27
-cfe_slice-eco,changed_cell_pct,0.04218
+cfe_slice-eco,cell_area_um2,7617.93
+cfe_slice-eco,changed_cell_pct,0.0486855
 cfe_slice-eco,core_area_um2,16493.3
 cfe_slice-eco,die_area_um2,17068.5
 cfe_slice-eco,excepted_endpoints,0
 cfe_slice-eco,exceptions,2
-cfe_slice-eco,hold_slack_ns,0.009619
+cfe_slice-eco,hold_slack_ns,0.009481
 cfe_slice-eco,period_ns,0.98643
-cfe_slice-eco,power_mw,76.3243
-cfe_slice-eco,setup_slack_ns,0.03194
+cfe_slice-eco,power_mw,75.8495
+cfe_slice-eco,setup_slack_ns,0.036558
 cfe_slice-eco,synth_cells,37502
 cfe_slice-eco,timed_endpoints,45270
-cfe_slice-eco,wire_length_um,243574
+cfe_slice-eco,wire_length_um,243912
 cfe_top,bench_cycles,22785
 cfe_top,bench_factorizations_per_us,98.3
 cfe_top,bench_fill_subcarriers,363
@@ -60,16 +60,16 @@ cfe_top-eco,bench_fill_subcarriers,363
 cfe_top-eco,bench_records_lost_in_resets,153
 cfe_top-eco,bench_steady_end_ns,19975.2
 cfe_top-eco,bench_steady_start_ns,4823.6
-cfe_top-eco,cell_area_um2,3536.77
-cfe_top-eco,changed_cell_pct,0.0574618
+cfe_top-eco,cell_area_um2,3678.97
+cfe_top-eco,changed_cell_pct,0.0782932
 cfe_top-eco,core_area_um2,99530.3
 cfe_top-eco,die_area_um2,101000
 cfe_top-eco,excepted_endpoints,0
 cfe_top-eco,exceptions,2
-cfe_top-eco,hold_slack_ns,0.009098
+cfe_top-eco,hold_slack_ns,0.012274
 cfe_top-eco,period_ns,0.98643
-cfe_top-eco,power_mw,380.168
-cfe_top-eco,setup_slack_ns,0.028034
-cfe_top-eco,synth_cells,11898
+cfe_top-eco,power_mw,378.798
+cfe_top-eco,setup_slack_ns,0.019454
+cfe_top-eco,synth_cells,11999
 cfe_top-eco,timed_endpoints,27018
-cfe_top-eco,wire_length_um,327853
+cfe_top-eco,wire_length_um,334407
