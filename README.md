@@ -16,46 +16,60 @@ the noise variance and returns the records in order. The design is in ASAP7,
 with 6 SRAM macros in each slice and 7 at the top, for 983.04 MHz and, after a
 timing ECO, 1,013.76 MHz.
 
-![Routed top level](runs/013_top_route_base.png)
+![Routed top level](runs/019_top_route.png)
 
-The picture is the routed top level of run 013, with the four routed
+The picture is the routed top level of run 019, with the four routed
 slices (`runs/`).
 
 ## Status
 
-The slice is signed off at the base period (SIGNOFF PASS, run 011b) and at
-the raised period after its ECO round (SIGNOFF PASS, run 014). The top level
-is routed to GDS at the base period, and its whole sign-off run (016) ends
-SIGNOFF OPEN with 26 checks passed: the open items stand in
-`signoff/pending` with their figures. The top's raised revision is not yet
-signed off, and the DRC markers that the top's run finds inside the slices
-reopen the slice as well. The design as a whole is therefore not signed
-off.
+RTL freeze is declared at commit 4288a47. The slice has 37,502 cells after
+synthesis and the top 11,999 (the slices not counted). The slice outline is
+103.464 x 164.970 um, which gives 52.9% utilization at the floorplan, and the
+die is 465.264 x 217.080 um (2.14:1), with channels of 10.008 um between the
+slices. An RTL change after freeze needs a reason from a report, a review or
+a failing test, written in its commit.
+
+The slice is signed off at the base period (SIGNOFF PASS, run 018) and at
+the raised period after its ECO round (SIGNOFF PASS, run 020). The top's
+whole sign-off runs end SIGNOFF OPEN at the base period (run 019, 28 checks
+passed) and at the raised period (run 021, 30 checks passed). The
+only check that they leave open is the static drop: the sign-off command's
+analysis takes each hardened slice's power at the slice's centre and reads
+2.62%, against the top's share of 2.0% and the goal of 1.90%. This is a
+limit of the command, so its rows in `signoff/pending` start with `tool:`.
+The project's own check, which shares each slice's power over 24 columns of
+its supply straps with the same solver (`make top-ir-distributed`), reads
+1.09% at both periods. Until the command can judge it, the top and so the
+design as a whole are not signed off. One track of global-route overflow
+is also left in the top's south strip, where the detailed route is clean.
 
 The table below compares the specification's targets with the measured
-results. Each figure names the run that produced it, and each run record in
-`runs/` names the commit of the RTL it synthesized (80b5a63 for every routed
-run).
+results. Each figure names the run that produced it. Runs 018 to 023 were
+made on the RTL of commit 4288a47 and the flow of commit 1a992d5 or later,
+and their figures in this README come from the run records of commit 15f741f and the sign-off command's recorded figures in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput, sustained workload | 92 M/s at least | 98.3 factorizations per us | bench `test=workload` | met |
-| Slice setup / hold, base | 1,017.25 ps | +62.8 ps SS / +8.0 ps FF | 011b | signed off |
-| Slice setup / hold, raised | 986.43 ps | +31.9 ps SS / +9.6 ps FF | 014 | signed off |
-| Slice ECO changed cells | 4% at most | 0.04% (19 hold buffers) | 014 | met |
-| Top setup / hold, base | 1,017.25 ps | +30.5 ps SS / +13.4 ps FF | 016 | met, sign-off open |
-| Top raised revision | 986.43 ps | +28.0 ps SS / +9.1 ps hold, 0.05% of cells changed; fails gatesim, ir and drc as the base does | 017 | open |
-| Slice cells | about 30,000 | 37,502 after synthesis, 45,026 placed | 011b | over the plan |
-| Slice utilization at start | 53% | 52.9% | 003 | met |
-| Channels between slices | 12 um at most | 10.008 um | 007 | met |
-| Die | near 2.2:1 | 465.264 x 217.080 um, 2.14 | 007 | met |
-| SLVT share per level | 35% at most | slice 6.3%, top 1.6% | 003, 007 | met |
-| Scan chains | 1,000 flops at most | slice 896, top 759 | scan shift check | met |
-| Static IR, slice | 0.95% | 0.75% VSS, 0.69% VDD | 011b | met |
-| Static IR, top | 1.90% | 2.64% VDD, 2.50% VSS, each slice's power on one node | 016 | open |
-| DRC, both levels | no marker | slice clean in its 36 windows; top finds 1,023 M4.W.3 markers inside the slices | 011b, 016 | open |
-| Flat timing, both levels, base | no negative slack | +16.0 ps setup SS, +9.2 ps hold FF | 015 | met |
-| Global route overflow, top | none | 8 tracks in the south strip, none in the north margin | 013 | open |
+| Slice setup / hold, base | 1,017.25 ps | +67.4 ps SS / +9.5 ps FF | 018 | signed off |
+| Slice setup / hold, raised | 986.43 ps | +36.6 ps SS / +9.5 ps FF | 020 | signed off |
+| Slice ECO changed cells | 4% at most | 0.049% (17 hold buffers, 5 resized) | 020 | met |
+| Top setup / hold, base | 1,017.25 ps | +46.8 ps SS / +12.3 ps FF | 019 | met, sign-off open on drop |
+| Top setup / hold, raised | 986.43 ps | +19.5 ps SS / +12.3 ps FF | 021 | met, sign-off open on drop |
+| Top ECO changed cells | 4% at most | 0.078% by the sign-off command (1 added, 12 resized, 7 moved), 0.06% by the project's count | 021 | met |
+| Flat timing, both levels | no negative slack | base +32.5 ps SS / +9.5 ps FF, raised +5.8 ps SS / +9.5 ps FF | 022 | met |
+| Slice cells | about 30,000 | 37,502 after synthesis, 45,171 placed | 018 | over the plan |
+| Slice utilization at start | 53% | 52.9% | 018 | met |
+| Channels between slices | 12 um at most | 10.008 um | 019 | met |
+| Die | near 2.2:1 | 465.264 x 217.080 um, 2.14 | 019 | met |
+| SLVT share per level | 35% at most | slice 6.4%, top 1.2% | 022 | met |
+| Scan chains | 1,000 flops at most | slice 896, top 896 through the slices, 89 on axi_clk | 022 | met |
+| Static IR, slice | 0.95% base | 0.67% base, 0.69% raised | 018, 020 | met |
+| Static IR, top | 1.90% base | sign-off analysis 2.62% (slice power at one column); own distributed check 1.09% | 019, 022 | open (tool limit) |
+| DRC, both levels | no marker | none in the sign-off samples (38 and 207 windows); M4 width rules clean on the whole GDS | 018, 019 | met |
+| Global route overflow, top | none | 1 track in the south strip, none in the north margin | 019 | open |
+| Mutants caught | 85% all, 70% control | slice 28/30 and 17/20, top 27/30 and 18/20; survivors traced | 023 | met, 10 survivors listed |
 
 ## Building
 
@@ -70,7 +84,8 @@ versions. The build writes into `build/`.
 | `make ci` | the test command: lock, design and bench sign-off groups and mutants of both levels, the model's tests, the slice flow with its checks, equivalence and early sign-off, and the top's checks and early sign-off |
 | `make slice-final`, `make top-final` | a level from RTL to GDS at the base period |
 | `make slice-eco`, `make top-eco` | the raised revision's ECO round on a level's routed base |
-| `make signoff` | both revisions of both levels to GDS, then the sign-off command on each and the project's own checks |
+| `make signoff` | both revisions of both levels to GDS, then the sign-off command on each and the project's own checks, the distributed drop check among them |
+| `make top-ir-distributed` | the top's static drop with each slice's power shared over its straps (`TOP_IR_PARTS=1` takes it whole) |
 
 ## Documents
 
