@@ -91,7 +91,8 @@ The table below lists the findings of the first review of the plan.
        (``make top-ir-distributed`` and its raised variant, run 022)
        reads 1.09% at both periods. The sign-off analysis takes each
        slice's power at its centre and reads 2.62%, listed in
-       ``signoff/pending`` as a limit of the command.
+       ``signoff/pending`` as a limit of the command; version 1.6d of the
+       command read the same (run 024).
    * - R7
      - About 4,500 scan flops and 25,500 other cells fill 61% of the first
        80 x 128 um slice.
@@ -127,7 +128,8 @@ The table below lists the findings of the first review of the plan.
        axi_clk and axi_rst_n have their pins above the west column.
      - runs 013 and 019: no overflow in the north margin. One track
        remains in the south strip (run 019), listed in
-       ``signoff/pending``.
+       ``signoff/pending``; three placements and floorplans tried in run
+       024 moved it and did not remove it.
 
 2 Second review
 ===============

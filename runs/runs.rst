@@ -49,6 +49,7 @@ Run   Record                        Stage              Period (ps)  WNS (ps)    
 022a  022_flat_and_own_checks.rst   flat timing        1,017.25     32.5        0.0        9.5         --        --     --          --
 022b  022_flat_and_own_checks.rst   flat timing        986.43       5.8         0.0        9.5         --        --     --          --
 023   023_mutant_survivors.rst      mutants, RTL       1,017.25     --          --         --          --        --     --          --
+024   024_new_machine.rst           sign-off, open     1,017.25     46.8        0.0        12.3        1         0      3,679       --
 ====  ============================  =================  ===========  ==========  =========  ==========  ========  =====  ==========  ========
 
 Global placement ended each placement run at an overflow of 0.10, the
@@ -73,7 +74,10 @@ freeze is declared, and give the sign-off command's figures for runs 018
 to 021 and the project's flat timing for run 022. Runs 020 and 021 are
 the ECO rounds on the routed bases of runs 018 and 019, whose incremental
 global routes print no overflow figure. Run 023 is the mutants check of
-both levels, which judges the RTL and the testbenches alone.
+both levels, which judges the RTL and the testbenches alone. Run 024
+rebuilt every level from the committed files on a new machine and
+repeated the whole sign-off runs of records 018 to 021 with the sign-off
+command 1.6d; its row gives the base top, whose figures equal run 019's.
 
 Run 015 is the flat timing check of both levels' routed bases. Its WNS is
 the setup slack between registers at SS and its hold the FF corner's,

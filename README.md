@@ -42,7 +42,15 @@ The project's own check, which shares each slice's power over 24 columns of
 its supply straps with the same solver (`make top-ir-distributed`), reads
 1.09% at both periods. Until the command can judge it, the top and so the
 design as a whole are not signed off. One track of global-route overflow
-is also left in the top's south strip, where the detailed route is clean.
+is also left in the top's south strip, where the detailed route is clean;
+a lower placement density, a soft blockage under the slices and a taller
+strip each moved it without removing it (run 024).
+
+Run 024 rebuilt every level from the committed files on a new machine: the
+final netlists were byte for byte those of runs 018 to 022, and the four
+whole sign-off runs, repeated with version 1.6d of the sign-off command,
+gave the same verdicts and figures, the drop analysis's 2.62% included. A
+fresh clone passed `.ci/run` in 844 seconds.
 
 The table below compares the specification's targets with the measured
 results. Each figure names the run that produced it. Runs 018 to 023 were
@@ -66,9 +74,9 @@ and their figures in this README come from the run records of commit 15f741f and
 | SLVT share per level | 35% at most | slice 6.4%, top 1.2% | 022 | met |
 | Scan chains | 1,000 flops at most | slice 896, top 896 through the slices, 89 on axi_clk | 022 | met |
 | Static IR, slice | 0.95% base | 0.67% base, 0.69% raised | 018, 020 | met |
-| Static IR, top | 1.90% base | sign-off analysis 2.62% (slice power at one column); own distributed check 1.09% | 019, 022 | open (tool limit) |
+| Static IR, top | 1.90% base | sign-off analysis 2.62% (slice power at one column); own distributed check 1.09% | 019, 022, 024 | open (tool limit) |
 | DRC, both levels | no marker | none in the sign-off samples (38 and 207 windows); M4 width rules clean on the whole GDS | 018, 019 | met |
-| Global route overflow, top | none | 1 track in the south strip, none in the north margin | 019 | open |
+| Global route overflow, top | none | 1 track in the south strip, none in the north margin | 019, 024 | open |
 | Mutants caught | 85% all, 70% control | slice 28/30 and 17/20, top 27/30 and 18/20; survivors traced | 023 | met, 10 survivors listed |
 
 ## Building
