@@ -12,8 +12,8 @@ slice-views`` in 1 minute 37 seconds, then ``make top-final slice-eco
 top-eco`` in 4 minutes 7 seconds, both at 8 threads. The final netlists
 are byte for byte those of record 022 (SHA-256 prefixes): the top's
 ``final.v`` 8426bc3852646e90, the slice views' netlist e8d7748d03d13fe5
-and the top ECO's ``final.v`` 43451a07dd3f6992. The GDS files differ from
-the earlier ones only by the date they carry.
+and the top ECO's ``final.v`` 43451a07dd3f6992. The GDS files were not
+compared with the earlier ones, which were not kept.
 
 Sign-off on the rebuilt layouts
 -------------------------------
