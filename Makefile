@@ -372,7 +372,8 @@ include flow/cfe_top/ir.mk
 SIGNOFF_CONFIGS := cfe_slice cfe_top cfe_slice_eco cfe_top_eco
 SIGNOFF_CHECKS  := slice-place-checks top-checks slice-eco-share top-eco-share \
                    flat-timing flat-timing-raised top-ir-distributed top-ir-distributed-raised \
-                   scan-shift-slice scan-shift-top xprop-rtl xprop-slice xprop-top
+                   scan-shift-slice scan-shift-top xprop-rtl xprop-slice xprop-top \
+                   invariants invariants-bad
 
 # Flat timing of the raised revision reads both levels' ECO netlists and
 # parasitics.
@@ -405,9 +406,9 @@ signoff: slice-final slice-views top-final slice-eco top-eco
 SIGNOFF    := signoff
 CI_SIGNOFF := $(BUILD_DIR)/signoff/ci
 
-.PHONY: ci ci-signoff ci-model ci-mutants ci-slice ci-top slice-early versions
+.PHONY: ci ci-signoff ci-model ci-mutants ci-slice ci-top ci-invariants slice-early versions
 
-ci: ci-signoff ci-model ci-slice ci-top ci-mutants
+ci: ci-signoff ci-model ci-slice ci-top ci-mutants ci-invariants
 
 # The top level's checks read the slice's views, which need the routed
 # slice.
@@ -421,6 +422,10 @@ ci-signoff:
 
 ci-model:
 	$(PYTHON) -m pytest -q tests/model
+
+# The invariants behind the mutant survivors, and each checker seen to
+# fail on a broken copy of the RTL (tests/invariants).
+ci-invariants: invariants invariants-bad
 
 ci-mutants: ci-signoff
 	$(SIGNOFF) run signoff/cfe_slice.toml --only mutants --out $(CI_SIGNOFF)/cfe_slice_mutants

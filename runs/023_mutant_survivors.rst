@@ -94,9 +94,12 @@ top      105     ``bank_entry`` of bank 0 in ``u_slice3``    It differs only whe
                                                              committed subcarriers to the other slices in between.
 =======  ======  ==========================================  =============================================================
 
-The invariants behind these reasons were checked in every run of the
-top-level testbench, with checks bound into the RTL from a file outside the
-repository. ``stage_valid`` never differed from the decoded step out of
+The invariants behind these reasons were first checked in every run of
+the top-level testbench with checks bound into the RTL from a file that
+was not committed. They now stand in ``tests/invariants`` (record 025):
+``make invariants`` binds them into the RTL for all eleven runs of the
+top-level testbench, and ``make invariants-bad`` sees each of them fail
+on a broken copy of the RTL. ``stage_valid`` never differed from the decoded step out of
 reset, no row-0 pivot of step 1 had bit 21 set, the working store
 and the load register were never full together, and no slice saw a beat 0
 right after its own commit or a stray beat. The largest scaled pivot

@@ -116,3 +116,35 @@ xprop-slice: $(CHECKS_CELLS)
 
 xprop-top: $(CHECKS_CELLS)
 	@$(call xprop,top,xprop_top_tb,$(XPROP_TOP_NETLIST) $(XPROP_TOP_SLICE_NETLIST),$(XPROP_TOP_PHASES))
+
+# ---------------------------------------------------------------------------
+# Invariants behind the mutant survivors
+# ---------------------------------------------------------------------------
+
+# tests/invariants/cfe_invariants.sv bound into the RTL for every run of
+# the top-level testbench, at the base period. invariants-bad shows that
+# each checker fails: five copies of the RTL, each with one invariant
+# broken, and the slice port bench, which sends a slice the beats that
+# the top level never sends.
+INVARIANTS        := $(CHECKS_PYTHON) tests/invariants/run_invariants.py --period-ns 1.01725 --jobs 4
+INVARIANTS_QUICK  := --plusargs +test=workload
+
+.PHONY: invariants invariants-bad
+
+invariants:
+	$(INVARIANTS) --out $(CHECKS_BUILD)/invariants
+
+invariants-bad:
+	status=0; \
+	$(INVARIANTS) --out $(CHECKS_BUILD)/invariants_bad_stage $(INVARIANTS_QUICK) --expect-fail stage_valid \
+	  --patch rtl/slice/cfe_cholesky.sv "stage_valid[j] <= 1'b0;" "stage_valid[j] <= 1'b1;" || status=1; \
+	$(INVARIANTS) --out $(CHECKS_BUILD)/invariants_bad_pivot $(INVARIANTS_QUICK) --expect-fail "row-0 pivot" \
+	  --patch rtl/slice/cfe_cholesky.sv "pivot_word |= slot[0].word[r] &" "pivot_word |= (slot[0].word[r] | 22'h200000) &" || status=1; \
+	$(INVARIANTS) --out $(CHECKS_BUILD)/invariants_bad_scaled $(INVARIANTS_QUICK) --expect-fail "scaled pivot" \
+	  --patch rtl/slice/cfe_scale_update.sv "assign scaled_pivot = scaled_pivot_q9;" "assign scaled_pivot = scaled_pivot_q9 | 22'h180000;" || status=1; \
+	$(INVARIANTS) --out $(CHECKS_BUILD)/invariants_bad_store $(INVARIANTS_QUICK) --expect-fail "full together" \
+	  --patch rtl/slice/cfe_block_scale.sv "assign take     = load_valid && load_ready;" "assign take     = 1'b0;" || status=1; \
+	$(INVARIANTS) --out $(CHECKS_BUILD)/invariants_bad_landing --design designs/cfe_slice.json --bench-top cfe_slice_tb \
+	  --bench-file tb/cfe_tb_pkg.sv --bench-file tb/cfe_slice_tb.sv --plusargs +test=landing \
+	  --expect-fail "beat without beat 0" --expect-fail "beat 0 in the cycle after a commit" || status=1; \
+	exit $$status

@@ -89,7 +89,7 @@ versions. The build writes into `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench sign-off groups and mutants of both levels, the model's tests, the slice flow with its checks, equivalence and early sign-off, and the top's checks and early sign-off |
+| `make ci` | the test command: lock, design and bench sign-off groups and mutants of both levels, the model's tests, the slice flow with its checks, equivalence and early sign-off, the top's checks and early sign-off, and the invariants behind the mutant survivors with each checker seen to fail (`tests/invariants`) |
 | `make slice-final`, `make top-final` | a level from RTL to GDS at the base period |
 | `make slice-eco`, `make top-eco` | the raised revision's ECO round on a level's routed base |
 | `make signoff` | both revisions of both levels to GDS, then the sign-off command on each and the project's own checks, the distributed drop check among them |
