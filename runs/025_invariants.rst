@@ -57,7 +57,9 @@ and ran one test on each. Every one failed on its own invariant::
                                                                and 'beat 0 in the cycle after a commit' (7)
 
 Both targets joined ``make ci`` (``ci-invariants``) and the project's
-checks that ``make signoff`` runs.
+checks that ``make signoff`` runs. A fresh clone at commit ae72341 ran
+``.ci/run`` with an empty HOME and exited 0 after 945 seconds, with both
+targets passing in it.
 
 What is not covered
 -------------------

@@ -49,8 +49,11 @@ strip each moved it without removing it (run 024).
 Run 024 rebuilt every level from the committed files on a new machine: the
 final netlists were byte for byte those of runs 018 to 022, and the four
 whole sign-off runs, repeated with version 1.6d of the sign-off command,
-gave the same verdicts and figures, the drop analysis's 2.62% included. A
-fresh clone passed `.ci/run` in 844 seconds.
+gave the same verdicts and figures, the drop analysis's 2.62% included.
+Run 025 committed the invariants behind the mutant survivors as checkers
+bound into the RTL (`tests/invariants`); they pass in every top-level
+testbench run and each is seen to fail on a broken copy. A fresh clone of
+commit ae72341 passed `.ci/run` in 945 seconds.
 
 The table below compares the specification's targets with the measured
 results. Each figure names the run that produced it. Runs 018 to 023 were
