@@ -382,8 +382,13 @@ flat-timing-raised:
 	  FLAT_SLICE_NETLIST=$(ECO_SLICE_VIEWS)/cfe_slice.v FLAT_SLICE_SPEF_SS=$(ECO_SLICE_VIEWS)/cfe_slice.spef \
 	  FLAT_TOP_NETLIST=$(ECO_TOP)/final.v FLAT_TOP_SPEF_SS=$(ECO_TOP_SPEF)
 
+# The top takes the routed slice's views only if they stand when make reads
+# the makefiles (TOP_SLICE_VIEWS), so the slice is built by a make of its
+# own before the top and the ECO rounds.
 .PHONY: signoff flat-timing-raised
-signoff: slice-final slice-views top-final slice-eco top-eco
+signoff:
+	$(MAKE) --no-print-directory slice-final slice-views
+	$(MAKE) --no-print-directory top-final slice-eco top-eco
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml || status=1; \
@@ -411,8 +416,10 @@ CI_SIGNOFF := $(BUILD_DIR)/signoff/ci
 ci: ci-signoff ci-model ci-slice ci-top ci-mutants ci-invariants
 
 # The top level's checks read the slice's views, which need the routed
-# slice.
-ci-top: slice-views top-checks top-early
+# slice, built by a make of its own as under signoff.
+ci-top:
+	$(MAKE) --no-print-directory slice-views
+	$(MAKE) --no-print-directory top-checks top-early
 
 # Each group gets a folder of its own, so that CI never empties the folder
 # of a whole sign-off run.
