@@ -52,8 +52,11 @@ whole sign-off runs, repeated with version 1.6d of the sign-off command,
 gave the same verdicts and figures, the drop analysis's 2.62% included.
 Run 025 committed the invariants behind the mutant survivors as checkers
 bound into the RTL (`tests/invariants`); they pass in every top-level
-testbench run and each is seen to fail on a broken copy. A fresh clone of
-commit ae72341 passed `.ci/run` in 945 seconds.
+testbench run and each is seen to fail on a broken copy. Run 026 ran
+`make signoff` in a fresh clone of commit 5380f6f: it rebuilt both levels
+and both ECO rounds to the same netlists, gave the same four verdicts and
+passed every own check, in 6,998 seconds. A fresh clone of that commit
+passed `.ci/run` in 1,050 seconds.
 
 The table below compares the specification's targets with the measured
 results. Each figure names the run that produced it. Runs 018 to 023 were
