@@ -53,8 +53,8 @@ revisions (FLAT TIMING PASS), the distributed drop of both revisions
 (1.091% on VDD, 1.042% on VSS), scan shift through the slice's 12 chains
 and the top's 56, the five four-state reset runs, ``invariants`` (11
 runs) and ``invariants-bad`` (each checker failed on its own broken
-copy). ``make signoff`` exited 0 after 6,998 seconds; the sign-off
-command's runs used the machine's 15 cores and the rest was pinned to 8.
+copy). ``make signoff`` exited 0 after 6,998 seconds, pinned to 8 of
+the machine's 15 cores.
 
 The final netlists of the second attempt are byte for byte those of
 records 022 and 024 (SHA-256 prefixes): the top's ``final.v``
