@@ -28,3 +28,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0                   # 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 103.464 x 164.970 um, 53% utilization at the start
+
+[[goal]]
+figure = "die_area_um2"
+max = 17069.0

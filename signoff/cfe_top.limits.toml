@@ -85,3 +85,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_factorizations_per_us"
 min = 92.0
+
+# Outline at RTL freeze: four 103.464 x 164.970 um slices (53% utilization
+# at the start) with 10.008 um channels give a 465.264 x 217.080 um die, 2.14:1
+
+[[goal]]
+figure = "die_area_um2"
+max = 101000.0
