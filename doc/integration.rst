@@ -8,55 +8,378 @@ Irbid-CFE integration
 
 Irbid-CFE is delivered as one hardened block (``cfe_top``) that contains four
 hardened slices (``cfe_slice``). The SoC carries two instances, one per
-100 MHz carrier. This note lists what the SoC must provide and what the block
-guarantees at its pins.
+100 MHz carrier.
 
-1 Clocks
+1 Revisions
+===========
+
+The block ships in two revisions, listed below. The raised revision is made
+by a timing ECO round on the base's routed database and keeps the base's
+RTL, function, outline, pins, SRAM macros and power grid.
+
+========  ============  ===========  ============  ================================
+Revision  clk           Period       axi_clk       Made by
+========  ============  ===========  ============  ================================
+Base      983.04 MHz    1,017.25 ps  491.52 MHz    the full flow
+Raised    1,013.76 MHz  986.43 ps    506.88 MHz    timing ECO on the base's routed
+                                                   database
+========  ============  ===========  ============  ================================
+
+The die is 465.264 x 217.080 um (run 019). ``cfe_top`` routes on M1 to M7
+and the slices on M1 to M6. The sign-off command's frozen check found the
+raised revision's ports, logic, clock tree, pins, pin order and outline
+equal to the base's at both levels (runs 020 and 021), so one SoC floorplan
+takes either revision. Only the clock frequency, the timing views and the
+ECO's cells differ.
+
+The slice is signed off in both revisions. The top level is not signed
+off: its sign-off runs end SIGNOFF OPEN on the static drop (section 5.3).
+Every measured figure below names the run that produced it. The top-level
+figures stand in tables of their own, because they may change until the
+top's sign-off closes.
+
+2 Clocks
 ========
 
-The SoC clock unit provides both clocks. The requirements on them are listed
-below.
+The SoC clock unit provides both clocks. ``axi_clk`` is ``clk`` divided by
+two in that unit, and the block contains no divider and no synchronizer.
+The requirements on the clocks are listed below.
 
-=======================  ===================================================================
-Item                     Requirement
-=======================  ===================================================================
-clk                      983.04 MHz (base revision) or 1,013.76 MHz (raised revision)
-axi_clk                  clk divided by two in the clock unit, rising edge on every other
-                         rising edge of clk
-Skew between the pins    at most 10 ps between the clk and axi_clk pins, in either direction
-Shift mode               both clocks at 100 MHz, in phase, with scan_en held at 1
-=======================  ===================================================================
+===========================  ==============================  ==============================
+Item                         Base                            Raised
+===========================  ==============================  ==============================
+clk                          983.04 MHz (1,017.25 ps)        1,013.76 MHz (986.43 ps)
+axi_clk                      491.52 MHz (2,034.50 ps)        506.88 MHz (1,972.86 ps)
+axi_clk phase                rises with every other rising   as base
+                             edge of clk, high for one clk
+                             period
+Skew between the pins        at most 10 ps between the clk   as base
+                             and axi_clk pins, either
+                             direction
+Uncertainty in sign-off      30 ps setup, 8 ps hold          as base
+Shift mode                   both 100 MHz, in phase,         as base
+                             scan_en at 1
+===========================  ==============================  ==============================
 
-The block has no divider and no synchronizer. Every path between clk and
-axi_clk is timed as a synchronous path, and the block's constraints add the
-10 ps pin skew to the setup and hold uncertainty of those paths. A larger skew
-at the pins is not covered by the block's sign-off, and the block's timing view
-does not show the internal paths between the two clocks.
+Every path between ``clk`` and ``axi_clk`` is timed as a synchronous path.
+The constraints add the 10 ps pin skew to the uncertainty of those paths,
+which therefore carry 40 ps for setup and 18 ps for hold. A larger skew at
+the pins is not covered by the block's sign-off. The jitter of the SoC's
+clocks must fit within the uncertainty that sign-off took on every path.
 
-2 Resets
+``clk`` enters in the middle of the north edge, above the channel between
+``u_slice1`` and ``u_slice2``, and ``axi_clk`` at the west end of the north
+edge (section 4.2). The pins are about 230 um apart, and the SoC's clock
+tree must hold the 10 ps bound between them.
+
+3 Resets
 ========
 
-``rst_n`` must be synchronous to clk and ``axi_rst_n`` synchronous to
-axi_clk. ``rst_n`` must stay low for at least 16 clk cycles and
-``axi_rst_n`` for at least 2 axi_clk cycles. Either reset can be applied alone
-at any time. The edge-by-edge behaviour is in the interface description,
-section "Reset timing".
+Both resets are synchronous and active low. The table below gives each
+reset's clock, minimum low time and reach.
 
-3 Links
+=============  ========  =========================  ========================  ==========================================
+Reset          Clock     Minimum low time           Base / raised time        Clears
+=============  ========  =========================  ========================  ==========================================
+``rst_n``      clk       16 clk cycles              16.28 ns / 15.78 ns       input port, distributor, drain, output FIFO
+                                                                              pointers, output port, flags, counters and
+                                                                              the slices
+``axi_rst_n``  axi_clk   2 axi_clk cycles           4.07 ns / 3.95 ns         the AXI4-Lite slave
+=============  ========  =========================  ========================  ==========================================
+
+After power-up both resets must be asserted with both clocks running, each
+for at least its minimum time. They may be released in either order, and
+later either one may be applied alone at any time. Neither reset clears the
+noise RAM, whose contents are undefined after power-up. Every NOISE word
+that the estimator's tags can address must therefore be written over
+AXI4-Lite before the first subcarrier that uses it.
+
+No port accepts a transfer while the logic behind it is in reset.
+``est_ready`` and ``det_valid`` are low after the first clk edge that
+samples ``rst_n`` low, and the AXI4-Lite ready outputs after the first
+axi_clk edge, before the reset reaches the top's logic and the slices. A
+record not yet taken on the detector link is lost.
+
+After release the slices leave reset first and the ports last. The
+estimator link takes its first beat 9 or 10 clk edges after the first edge
+that samples ``rst_n`` high, and the AXI4-Lite slave its first access 10 or
+11 edges after it. After ``axi_rst_n`` alone is released, the first
+AXI4-Lite handshake can come two axi_clk edges after the first edge that
+samples it high. The edge-by-edge sequence and the outcome of each transfer
+cut by a reset are given in the interface description, section "Reset
+timing".
+
+4 Ports
 =======
 
-Both wide links are valid/ready streams with a flop on the block side of every
-pin. Two consecutive subcarriers on the estimator link must carry different
-tags, because the block frames the stream on the tag. The estimator pins lie
-on the west half of the south edge and the detector pins on the east half, in
-the baseband spine's order.
+4.1 Budgets
+-----------
 
-4 Power
+The port budgets are the external delays that the block's constraints
+assume, as shares of the port's clock period. An input arrives at most its
+budget after the clock edge, and an output must be valid at the pin its
+budget before the next edge. Both count from the mean clock arrival at the
+block's port registers. The minimum delay is zero on every port, so an input
+may change at the clock edge but never before it, and an output changes no
+earlier than the edge. The budgets are listed below.
+
+==============================  ======  ========  ======  ===========  ===========
+Ports                           Dir     Clock     Share   Base (ps)    Raised (ps)
+==============================  ======  ========  ======  ===========  ===========
+est_data, est_tag, est_valid    in      clk       40%     407          395
+est_ready                       out     clk       45%     458          444
+det_data, det_valid             out     clk       45%     458          444
+det_ready                       in      clk       50%     509          493
+s_axi_*                         in/out  axi_clk   50%     1,017        986
+rst_n                           in      clk       50%     509          493
+axi_rst_n                       in      axi_clk   50%     1,017        986
+scan_en, scan_in/out[54:0]      in/out  clk       50%     509          493
+scan_in/out[55]                 in/out  axi_clk   50%     1,017        986
+every port, shift mode          in/out  10 ns     40%     4,000        4,000
+==============================  ======  ========  ======  ===========  ===========
+
+In the functional mode ``scan_en`` is held at 0, so the scan rows there
+time no path along the chains, and the shift mode's row binds them. Every
+input was timed with a ``BUFx4_ASAP7_75t_L`` driving it and every output
+with a 5 fF load. A weaker driver or a larger load takes time from the
+budget. The values of
+the mean clock arrivals are written as numbers into the hand-off
+constraints (section 8). No run record gives them yet.
+
+4.2 Pin order
+-------------
+
+Every signal pin is on M5, 0.024 um wide and 0.2 um deep, on the 0.048 um
+track grid. The pins of each group are spread evenly over its span, in the
+order below from west to east. The spans follow from the die of run 019.
+
+===============  ===================  ======================================================  =====
+Edge             Span (um)            Pins, west to east                                      Count
+===============  ===================  ======================================================  =====
+South            2.000 to 231.632     est_data antenna-major from antenna 0, each antenna's   274
+                                      I bit b beside its Q bit b (est_data[32a+b], then
+                                      est_data[32a+16+b], b = 0 to 15); then est_tag[0] to
+                                      est_tag[15], est_valid, est_ready
+South            233.632 to 463.264   det_valid, det_ready; then det_data from bit 0 up in    354
+                                      the record's field order, each complex entry's I bit
+                                      b beside its Q bit b
+North            0.500 to 15.628      axi_clk, axi_rst_n, scan_in[55], scan_out[55]; then     110
+                                      the s_axi_* ports from awaddr to rready, each bus
+                                      from bit 0
+North            230.068 to 246.068   scan_in[48] to [54], scan_en, clk, rst_n,               17
+                                      scan_out[48] to [54]
+North            16 um over the       scan_in[12i+k] beside scan_out[12i+k], k = 0 to 11      24
+                 centre of slice i                                                            each
+===============  ===================  ======================================================  =====
+
+The estimator and detector pins follow the baseband spine's order,
+antenna-major and I/Q bit-interleaved, with the estimator west of the
+detector. Both handshakes lie near the middle of the south edge. The AXI4-Lite ports leave
+in the order awaddr, awvalid, awready, wdata, wstrb, wvalid, wready, bresp,
+bvalid, bready, araddr, arvalid, arready, rdata, rresp, rvalid and rready.
+The exact pin places stand in the hand-off LEF.
+
+4.3 Links
+---------
+
+Both wide links are valid/ready streams with a flop on the block side of
+every pin. ``est_ready`` and ``det_valid`` are flop outputs, and
+``det_ready`` reaches only flops. Two consecutive subcarriers on the
+estimator link must carry different tags, because the block frames the
+stream on the tag. The estimator link takes one beat in every clk cycle
+while the block has room.
+
+5 Power
 =======
 
-The block's grid ends on M7 straps running north to south. The SoC grid must
-feed every M7 strap at rows no more than 50 um apart; the block is signed off
-with feed rows 43.4 um apart. Each SRAM is counted at 4 mW. The block is designed for
-at most 2.0% static drop inside the top level and 1.0% inside each slice, so
-the SoC grid above it must hold its own drop to the remainder of the 3% per
-rail.
+5.1 Grid and feed points
+------------------------
+
+The block has one supply pair, VDD and VSS. Its grid ends on M7 straps
+0.544 um wide, which run north to south in VDD and VSS pairs at a 2.16 um
+pitch. The SoC grid must feed every M7 strap from rows that run east to
+west above M7, no more than 50 um apart (the specification's, section 15).
+The drop analysis feeds the straps at points where the rows cross them,
+never along whole straps.
+
+The block is signed off with the feed points below, which
+``flow/cfe_top/feed_points.py`` places where rows at the SoC grid's pitch
+cross the straps (``signoff/cfe_top.sources.toml``, checked against the
+rebuilt file in run 026).
+
+=========  ==========================================  =============================
+Net        Rows (y, um)                                Points on each row
+=========  ==========================================  =============================
+VDD        21.708, 65.124, 108.540, 151.956, 195.372   214, x 2.080 to 462.160
+VSS        21.708, 65.124, 108.540, 151.956, 195.372   214, x 3.160 to 463.240
+=========  ==========================================  =============================
+
+The rows are 43.416 um apart, five over the die's height. The drop figures
+below hold for these points. A row pitch above 43.416 um, up to the
+specification's 50 um, has not been analysed.
+
+5.2 Drop shares
+---------------
+
+The static drop is allowed 3% of the supply per rail, counted from the feed
+points, which the analysis holds at the ideal supply. Because the drops of
+the two levels add, the 3% is shared out between them as listed below. The
+base closes under a lower goal, so that the frozen grid also holds the
+raised revision's higher power.
+
+=============  ========  ==========  =============================
+Level          Share     Base goal   Applies to
+=============  ========  ==========  =============================
+cfe_slice      1.0%      0.95%       each slice, its pins ideal
+cfe_top        2.0%      1.90%       the top, down to the slice
+                                     pins and its own cells
+=============  ========  ==========  =============================
+
+The block takes the whole 3%. The drop of the SoC grid down to the feed
+points is not part of it and must stay within the SoC's own budget.
+
+5.3 Power and drop
+------------------
+
+Power is computed by the sign-off command at the typical corner, on the
+activity of the testbench's sustained workload, with 4 mW counted for every
+SRAM. It rests on the SRAMs' typical views, so every power and drop figure
+here is an estimate. The slice's figures are listed below.
+
+==============================  ==================  ==================
+Figure                          Base                Raised
+==============================  ==================  ==================
+Power at the workload           74.3 mW (018)       75.8 mW (020)
+Static drop, VSS / VDD          0.67% / 0.64%       0.69% / 0.66%
+                                (018)               (020)
+==============================  ==================  ==================
+
+The top level's figures, which include its four slices, are listed below.
+
+==========================================  ==================  ==================
+Figure                                      Base                Raised
+==========================================  ==================  ==================
+Power at the workload                       371.2 mW (024)      378.8 mW (021)
+Drop, sign-off analysis, VDD / VSS          2.62% / 2.48%       2.68% / not
+                                            (024)               recorded (021)
+Drop, distributed check, VDD / VSS          1.091% / 1.042%     1.09%, rail not
+                                            (026)               recorded (022)
+Drop at the slice pins, with the slice's    0.89% (022)         0.91% (022)
+own drop
+==========================================  ==================  ==================
+
+The sign-off command's drop analysis takes each slice's power at one column
+in the slice's centre, so the two or three M7 straps there carry a whole
+slice's current. It reads over the top's 2.0%, and this limit of the
+command keeps the top's sign-off open. A slice draws its current across the
+whole width of its straps. The project's distributed check (``make
+top-ir-distributed``) uses the same solver, resistances and feed points with
+each slice's power shared over 24 columns of its straps, and reads within
+the 1.90% goal. It takes the top's own cells at 20% input activity rather
+than the workload's (run 022).
+
+6 Scan
+======
+
+Scan runs in the shift mode, with ``scan_en`` at 1 and both clock pins at
+100 MHz in phase. In the functional mode ``scan_en`` must be held at 0, as
+the functional constraints assume. No chain mixes clk and axi_clk flops,
+and clock gates take ``scan_en`` on their test enable. The chains are
+listed below.
+
+==================  ========  =====================================  ===================
+Chains              Clock     Flops per chain                        Pins (section 4.2)
+==================  ========  =====================================  ===================
+0 to 47             clk       892 to 896 (run 022)                   over slice i for
+                                                                     chains 12i to 12i+11
+48 to 54            clk       not recorded for the frozen RTL        mid-north, beside clk
+55                  axi_clk   not recorded for the frozen RTL        with the AXI4-Lite
+                                                                     pins
+==================  ========  =====================================  ===================
+
+The chains of slice i pass straight through the top level. The
+specification allows 1,000 flops a chain. The shift simulation of run 022
+passed through all 56 chains, with at most 896 flops on any of them, and was
+repeated in run 026. The records of the frozen RTL do not give the lengths of
+the top's own chains 48 to 55. Run 006, on an earlier top RTL, had 755 to
+759 flops on chains 48 to 54 and 89 on chain 55.
+
+7 Timing
+========
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5%
+on-chip variation, 10% on the SRAM macros, whose views are typical only,
+and the uncertainties of section 2. Paths that touch an SRAM are therefore
+estimates. The slice's results are listed below.
+
+==============================  ===================  ===================
+Figure                          Base                 Raised
+==============================  ===================  ===================
+Setup slack, SS                 +67.4 ps (018)       +36.6 ps (020)
+Hold slack, FF                  +9.5 ps (018)        +9.5 ps (020)
+Sign-off verdict                SIGNOFF PASS (018,   SIGNOFF PASS (020,
+                                024, 026)            024, 026)
+==============================  ===================  ===================
+
+The top level's results are listed below. Its slices are timed by their
+Liberty views there, and the flat timing of both levels between registers
+is given beside them.
+
+==============================  ===================  ===================
+Figure                          Base                 Raised
+==============================  ===================  ===================
+Setup slack, SS / TT / FF       +46.8 / +174.2 /     +19.5 / +158.6 /
+                                +226.9 ps (019)      +211.4 ps (021)
+Hold slack, SS / TT / FF        +30.6 / +19.2 /      +30.6 / +19.2 /
+                                +12.3 ps (019)       +12.3 ps (021)
+Port register skew, SS, clk     14.6 ps (019)        not recorded
+Flat setup, SS / hold, FF       +32.51 / +9.49 ps    +5.77 / +9.49 ps
+                                (022)                (022)
+Sustained workload              98.3 per us (019)    101.38 per us (021)
+Sign-off verdict                SIGNOFF OPEN on the  SIGNOFF OPEN on the
+                                drop, 28 passed      drop, 30 passed
+                                (019, 024, 026)      (021, 024, 026)
+==============================  ===================  ===================
+
+The workload figures are the factorizations per microsecond of the
+testbench's sustained workload, as the sign-off command recorded them for
+these runs in ``runs/signoff.csv``. The top also keeps one track of
+global-route overflow in its south strip, with a clean detailed route
+(runs 019 and 024).
+
+8 Hand-off views
+================
+
+``make handoff`` writes the views of each revision and level into
+``build/handoff/<revision>/<level>/``, from the final databases of the flow
+and of the ECO rounds. The views are listed below.
+
+=============  ======================================================================
+View           Contents
+=============  ======================================================================
+GDS            the merged layout, with the SRAMs and, at the top level, the slices
+LEF            the abstract
+Liberty        one file each at SS, TT and FF, each written in a session with that
+               corner alone loaded
+Netlist        the final netlist
+SPEF           the parasitics extracted from the final layout
+SDC            one stand-alone file per mode (func and shift), with the clock-arrival
+               terms written as numbers
+Manifest       the SHA-256 sum of every file, with the run and the commit that built it
+=============  ======================================================================
+
+The block's own constraints compute the clock arrivals at the port
+registers in the timing session. The hand-off SDC holds their values
+instead, so that it can be read without the sign-off command.
+
+``make handoff-check`` reads the top level's hand-off views into a new
+timing session, times its ports there and compares the result with the
+sign-off figures.
+
+To rebuild the views from a clean checkout, the slice is built by a make of
+its own first (``make slice-final slice-views``), because the top takes the
+routed slice's views only if they stand when make starts (run 026). ``make
+top-final slice-eco top-eco`` then builds the base top and both ECO rounds,
+and ``make handoff`` and ``make handoff-check`` follow. No run of ``make
+handoff`` or ``make handoff-check`` is recorded yet, so this note gives no
+figure from them.
