@@ -73,6 +73,16 @@ Target                      Result
 ``eco-signoff``             both ECO configurations, one whole sign-off run after the other
 ==========================  ==============================================================
 
+The frozen base is built by make's own targets, ``make slice-final
+slice-views`` and then ``make top-final``. None of them reads a file of
+this folder, and the targets above write only under ``build/eco``. The
+raised revision is made from the routed base by the round scripts alone.
+Every change to a layout is made in its round's script, and the steps after
+it (the stock flow's final report and extraction, the GDS merge, the views,
+the share and equivalence) read the round's database and write it out
+unchanged. Runs 024 and 026 rebuilt both revisions in this way from the
+committed files, with final netlists byte for byte those of run 022.
+
 4 Changed-cell share
 ====================
 
@@ -100,3 +110,41 @@ the top level the check runs a second time with the checker's rule against
 several clocks turned off where the first run ends on that rule alone,
 since ``clk`` and ``axi_clk`` are synchronous and the sign-off command's
 crossings check judges the paths between them.
+
+6 Results
+=========
+
+The table below gives each level's round at the raised period of 986.43 ps.
+The sign-off command's count comes from its frozen check against the base's
+final DEF, and the project's count from ``changed_cells.py``. Each figure
+names its run.
+
+=========  ========================  ========================  ======================  ===============  ======================  ========================
+Level      Round                     Sign-off command's count  Project's count         Share (4% at     Equivalence             Sign-off at 986.43 ps
+                                                                                       most)
+=========  ========================  ========================  ======================  ===============  ======================  ========================
+cfe_slice  ``cfe_slice_round1.tcl``  22 of 45,188 placed       22: 17 added, 5         0.049% by the    proved, scan_en held    SIGNOFF PASS, 29 passed
+                                     cells; its split into     resized, none moved or  command, 0.05%   at 0 (020)              (020, 024, 026)
+                                     kinds is not recorded     removed (020)           by the
+                                     (020)                                             project's count
+                                                                                       (020)
+cfe_top    ``cfe_top_round1.tcl``    20: 1 added, 12 resized,  15: 1 added, 12         0.078% by the    proved with the         SIGNOFF OPEN, 30 passed,
+                                     7 moved, none removed     resized, 2 moved, none  command, 0.06%   checker's rule against  open on the drop
+                                     (021)                     removed (021)           by the           several clocks turned   analysis alone (021,
+                                                                                       project's count  off (021)               024, 026)
+                                                                                       (021)
+=========  ========================  ========================  ======================  ===============  ======================  ========================
+
+The two counts of the top differ because the sign-off command also counts
+as moved the five resized cells that legalization placed anew, where
+``changed_cells.py`` lists a resized cell only once. Both levels stay below
+0.1% of their cells, against the 4% allowed. No cell was swapped to another
+threshold voltage at either level.
+
+The equivalence proofs are the rounds' own (section 5). The sign-off
+command's own checks of the final netlist against the synthesized netlist
+and the RTL also passed in runs 020 and 021, since neither verdict lists
+them as open or not applicable. The top's verdict stays open
+only on the drop analysis's one-point slice power, which ``signoff/pending``
+lists as a limit of the command. The top level is not signed off, so its
+row holds the latest recorded runs and may change when the top is rebuilt.
