@@ -214,8 +214,9 @@ VDD        21.708, 65.124, 108.540, 151.956, 195.372   214, x 2.080 to 462.160
 VSS        21.708, 65.124, 108.540, 151.956, 195.372   214, x 3.160 to 463.240
 =========  ==========================================  =============================
 
-The rows are 43.416 um apart, five over the die's height. The drop figures
-below hold for these points. A row pitch above 43.416 um, up to the
+The script takes a row pitch of 45 um and spreads as many rows as that
+needs evenly over the die's height, which gives five rows 43.416 um apart.
+The drop figures below hold for these points. A row pitch above 43.416 um, up to the
 specification's 50 um, has not been analysed.
 
 5.2 Drop shares
