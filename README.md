@@ -56,7 +56,10 @@ testbench run and each is seen to fail on a broken copy. Run 026 ran
 `make signoff` in a fresh clone of commit 5380f6f: it rebuilt both levels
 and both ECO rounds to the same netlists, gave the same four verdicts and
 passed every own check, in 6,998 seconds. A fresh clone of that commit
-passed `.ci/run` in 1,050 seconds.
+passed `.ci/run` in 1,050 seconds. Run 027 repeated the mutants check of
+both levels as a release runs it, without the slice port bench: both levels
+meet the bars, slice mutant 90 survives again, and no survivor can be
+reached at the top-level ports.
 
 The table below compares the specification's targets with the measured
 results. Each figure names the run that produced it. Runs 018 to 023 were
@@ -83,7 +86,7 @@ and their figures in this README come from the run records of commit 15f741f and
 | Static IR, top | 1.90% base | sign-off analysis 2.62% (slice power at one column); own distributed check 1.09% | 019, 022, 024 | open (tool limit) |
 | DRC, both levels | no marker | none in the sign-off samples (38 and 207 windows); M4 width rules clean on the whole GDS | 018, 019 | met |
 | Global route overflow, top | none | 1 track in the south strip, none in the north margin | 019, 024 | open |
-| Mutants caught | 85% all, 70% control | slice 28/30 and 17/20, top 27/30 and 18/20; survivors traced | 023 | met, 10 survivors listed |
+| Mutants caught | 85% all, 70% control | slice 28/30 and 17/20 with the slice port bench, 28/30 and 16/20 without it as at a release; top 27/30 and 18/20; survivors traced | 023, 027 | met, 11 survivors listed at a release |
 
 ## Building
 
