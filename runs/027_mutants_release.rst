@@ -105,7 +105,9 @@ slice    24      bit 21 of the row-0 pivot forced to 0       The pivot of row 0 
                                                              0 and 2^20 - 1 and bit 21 is never set.
 top      3       positive saturation of the scaled pivot     The scaled pivot is written back only in a root step, where
                  in ``u_slice1`` gives 0x1FFBFF              it is about 2^10 sqrt(d) with d below 2^20, so at most about
-                                                             2^20, half the saturation limit.
+                                                             2^20, half the saturation limit. It reaches a port only as
+                                                             its R field, which is 0x7FFF for every word from 2^20 - 16
+                                                             up, so even a saturated pivot would give the same record.
 top      5       load register refilled while not taken      Both registers full needs a matrix that waits for the engine
                                                              while the next one completes. The Gram array starts a matrix
                                                              at most every 40 cycles and the engine holds a matrix for 13
