@@ -34,7 +34,8 @@ three cores, with their output folders outside the repository::
     taskset -c 12-14 signoff run COPY/cfe_slice.toml --only mutants -j 3 --out OUT/slice_release
     taskset -c 12-14 signoff run signoff/cfe_top.toml --only mutants -j 3 --out OUT/top_release
 
-The slice's run took 244 seconds and the top's 667. Both passed::
+The slice's run took 244 seconds and the top's 667. Both passed. The
+log's first lines and the two items of each report are listed below::
 
     PASS  mutants      2 of 2 items passed, 244 s
           note: survivor 90 (control): rtl/slice/cfe_landing.sv:45: u_gram.u_block_scale.rst_n
