@@ -359,6 +359,7 @@ $(SLICE_VIEWS)/views.done: $(SLICE_BUILD)/final.done flow/common/write_views.tcl
 include eco/eco.mk
 include tests/flat/flat.mk
 include flow/cfe_top/ir.mk
+include flow/handoff/handoff.mk
 
 # ===========================================================================
 # Sign-off of every level
