@@ -92,7 +92,7 @@ define handoff_views
 HANDOFF_$(1)_$(2)_OUT  := $(HANDOFF_DIR)/$(1)/$(2)
 HANDOFF_$(1)_$(2)_WORK := $(HANDOFF_WORK)/$(1)/$(2)
 
-$(HANDOFF_DIR)/$(1)/$(2)/handoff.done: $(HANDOFF_$(1)_$(2)_DONE) $(HANDOFF_SCRIPTS) \
+$(HANDOFF_DIR)/$(1)/$(2).done: $(HANDOFF_$(1)_$(2)_DONE) $(HANDOFF_SCRIPTS) \
   constraints/$(2).func.sdc constraints/$(2).shift.sdc
 	rm -rf $$(HANDOFF_$(1)_$(2)_OUT) $$(HANDOFF_$(1)_$(2)_WORK)
 	mkdir -p $$(HANDOFF_$(1)_$(2)_OUT) $$(HANDOFF_$(1)_$(2)_WORK)
@@ -148,8 +148,8 @@ handoff_arrivals = $(foreach mode,$(HANDOFF_MODES), \
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_views,$(patsubst %/,%,$(dir $(level))),$(notdir $(level)))))
 
 # The top's GDS check compares its slices with the slice's own hand-off.
-$(HANDOFF_DIR)/base/cfe_top/handoff.done: $(HANDOFF_DIR)/base/cfe_slice/handoff.done
-$(HANDOFF_DIR)/raised/cfe_top/handoff.done: $(HANDOFF_DIR)/raised/cfe_slice/handoff.done
+$(HANDOFF_DIR)/base/cfe_top.done: $(HANDOFF_DIR)/base/cfe_slice.done
+$(HANDOFF_DIR)/raised/cfe_top.done: $(HANDOFF_DIR)/raised/cfe_slice.done
 
 # ---------------------------------------------------------------------------
 # Integrator's check
@@ -160,7 +160,12 @@ $(HANDOFF_DIR)/raised/cfe_top/handoff.done: $(HANDOFF_DIR)/raised/cfe_slice/hand
 # driving cell. The top's port slack is then compared with its sign-off.
 # $(call handoff_check_level,REVISION,LEVEL)
 define handoff_check_level
-$(HANDOFF_CHECK)/$(1)/$(2)/check.done: $(HANDOFF_DIR)/$(1)/$(2)/handoff.done flow/handoff/wrapper.py \
+HANDOFF_$(1)_$(2)_FILES := $(addprefix $(HANDOFF_DIR)/$(1)/$(2)/,$(2).v $(2).lef \
+  $(foreach mode,$(HANDOFF_MODES),$(2).$(mode).sdc) $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib))
+
+$$(HANDOFF_$(1)_$(2)_FILES): $(HANDOFF_DIR)/$(1)/$(2).done ;
+
+$(HANDOFF_CHECK)/$(1)/$(2)/check.done: $$(HANDOFF_$(1)_$(2)_FILES) flow/handoff/wrapper.py \
   flow/handoff/integration_check.tcl
 	rm -rf $(HANDOFF_CHECK)/$(1)/$(2) && mkdir -p $(HANDOFF_CHECK)/$(1)/$(2)
 	$(PYTHON) flow/handoff/wrapper.py --netlist $(HANDOFF_DIR)/$(1)/$(2)/$(2).v --design $(2) \
@@ -203,7 +208,7 @@ handoff_compare = echo "ports of the $(1) cfe_top against $(HANDOFF_$(1)_SIGNOFF
 
 .PHONY: handoff handoff-views handoff-check
 
-handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/handoff.done)
+handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level).done)
 
 # Both comparisons run even when the first fails.
 handoff-check: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CHECK)/$(level)/check.done) flow/handoff/compare_ports.py
