@@ -52,6 +52,7 @@ Run   Record                        Stage              Period (ps)  WNS (ps)    
 024   024_new_machine.rst           sign-off, open     1,017.25     46.8        0.0        12.3        1         0      3,679       --
 025   025_invariants.rst            invariants, RTL    1,017.25     --          --         --          --        --     --          --
 026   026_release_build.rst         sign-off, open     1,017.25     46.8        0.0        12.3        1         0      3,679       --
+027   027_handoff.rst               hand-off           1,017.25     46.8        0.0        12.3        --        --     --          --
 ====  ============================  =================  ===========  ==========  =========  ==========  ========  =====  ==========  ========
 
 Global placement ended each placement run at an overflow of 0.10, the
@@ -82,7 +83,10 @@ repeated the whole sign-off runs of records 018 to 021 with the sign-off
 command 1.6d; its row gives the base top, whose figures equal run 019's.
 Run 025 ran the invariants behind the mutant survivors in the top-level
 testbench on the RTL of commit 4288a47. Run 026 is ``make signoff`` from a
-clean checkout of commit 5380f6f; its row gives the base top.
+clean checkout of commit 5380f6f; its row gives the base top. Run 027
+wrote the hand-off views of both revisions and compared the top's port
+slack with the sign-off command's timing of each; its row gives the base
+top's timing run.
 
 Run 015 is the flat timing check of both levels' routed bases. Its WNS is
 the setup slack between registers at SS and its hold the FF corner's,

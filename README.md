@@ -100,6 +100,41 @@ versions. The build writes into `build/`.
 | `make slice-eco`, `make top-eco` | the raised revision's ECO round on a level's routed base |
 | `make signoff` | both revisions of both levels to GDS, then the sign-off command on each and the project's own checks, the distributed drop check among them |
 | `make top-ir-distributed` | the top's static drop with each slice's power shared over its straps (`TOP_IR_PARTS=1` takes it whole) |
+| `make handoff` | both revisions of both levels to GDS, then the views for chip integration and `make handoff-check` |
+| `make handoff-check` | each hand-off read back from its folder alone and timed at every corner, the top's port slack compared with its sign-off runs |
+
+## Hand-off
+
+`make handoff` writes one folder for each revision and level under
+`build/handoff` (`base/cfe_slice`, `base/cfe_top`, `raised/cfe_slice`,
+`raised/cfe_top`) from the routed databases that the flow and the ECO
+rounds leave. Each folder holds the GDS, the LEF abstract, Liberty at the
+slow, typical and fast corner, the final netlist and SPEF, one SDC for each
+mode, and a manifest. The top's GDS is the flow's merge, with the slices
+of the same revision in it. The kit has no layout for its SRAMs, so they
+stay empty cells, as the sign-off command also reads them. Each corner's
+Liberty is written in a session with that corner alone, from the
+functional constraints without their driving cells.
+
+The SDCs are those of `constraints/` with the sign-off helper's clock
+arrivals written as numbers, so they stand alone. Each arrival is the
+early and late clock arrival, at each corner, of the register that
+`at_mean_arrival` picks in the routed database, and the SDC takes the
+corner from `CFE_CORNER` (`slow`, `typical` or `fast`). `MANIFEST.sha256`
+gives each file's SHA-256, which `sha256sum -c MANIFEST.sha256` checks,
+and `manifest.json` the commit, whether the tree was dirty, the run and
+the databases that the folder was made from.
+
+`make handoff-check` reads each folder's LEF, Liberty and SDC into a new
+OpenROAD session under a wrapper that instantiates the block, with clocks
+propagated, and times every pin at each corner in both modes. It then
+compares the top's port slack with the sign-off runs of its two
+revisions, whose folders `HANDOFF_SIGNOFF_BASE` and
+`HANDOFF_SIGNOFF_RAISED` name (`build/signoff/cfe_top` and
+`build/signoff/cfe_top_eco` by default). Inputs must agree within 15 ps.
+Outputs may read up to 100 ps worse as well, because sign-off credits the
+clock tree that the launching register shares with the reference register,
+which a number cannot carry. Run 027 records the comparison.
 
 ## Documents
 
