@@ -359,6 +359,13 @@ $(SLICE_VIEWS)/views.done: $(SLICE_BUILD)/final.done flow/common/write_views.tcl
 include eco/eco.mk
 include tests/flat/flat.mk
 include flow/cfe_top/ir.mk
+
+# ===========================================================================
+# Hand-off to chip integration
+# ===========================================================================
+
+# make handoff builds every level and writes the views of both revisions
+# into build/handoff, then runs make handoff-check on them.
 include flow/handoff/handoff.mk
 
 # ===========================================================================

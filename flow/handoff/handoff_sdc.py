@@ -71,8 +71,8 @@ def convert(text, arrivals, variables, made_by, source_name):
         if not banner_done and number > 1 and line.startswith("# ====="):
             out.append(line)
             out.extend([
-                f"# Hand-off copy of {source_name}, written by flow/handoff/handoff_sdc.py:",
-                "# the sign-off helper's clock arrivals stand here as numbers.",
+                f"# Hand-off copy of {source_name}, written by flow/handoff/handoff_sdc.py",
+                "# with the sign-off helper's clock arrivals as numbers.",
                 "",
                 "# Corner of the session (slow, typical or fast), which picks the arrivals",
                 "if {![info exists ::env(CFE_CORNER)]} { error \"set CFE_CORNER to slow, typical or fast\" }",
