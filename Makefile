@@ -361,6 +361,14 @@ include tests/flat/flat.mk
 include flow/cfe_top/ir.mk
 
 # ===========================================================================
+# Hand-off to chip integration
+# ===========================================================================
+
+# make handoff builds every level and writes the views of both revisions
+# into build/handoff, then runs make handoff-check on them.
+include flow/handoff/handoff.mk
+
+# ===========================================================================
 # Sign-off of every level
 # ===========================================================================
 
