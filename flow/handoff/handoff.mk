@@ -12,7 +12,7 @@ HANDOFF_SCRIPTS := flow/handoff/clock_arrivals.tcl flow/handoff/handoff_sdc.py f
 
 # Sign-off runs whose port slack the check compares with, one a revision
 HANDOFF_SIGNOFF_BASE   ?= $(BUILD_DIR)/signoff/cfe_top
-HANDOFF_SIGNOFF_RAISED ?= $(BUILD_DIR)/signoff/cfe_top_eco
+HANDOFF_SIGNOFF_RAISED ?= $(BUILD_DIR)/signoff/cfe_top-eco
 
 # Port slack from the hand-off views may differ from sign-off's by the
 # tolerance either way. An output may read worse by up to the band as

@@ -134,10 +134,10 @@ propagated, and times every pin at each corner in both modes. It then
 compares the top's port slack with the sign-off runs of its two
 revisions, whose folders `HANDOFF_SIGNOFF_BASE` and
 `HANDOFF_SIGNOFF_RAISED` name (`build/signoff/cfe_top` and
-`build/signoff/cfe_top_eco` by default). Inputs must agree within 15 ps.
+`build/signoff/cfe_top-eco` by default). Inputs must agree within 15 ps.
 Outputs may read up to 100 ps worse as well, because sign-off credits the
 clock tree that the launching register shares with the reference register,
-which a number cannot carry. Run 027 records the comparison.
+which a number cannot carry. Run 028 records the comparison.
 
 ## Documents
 
