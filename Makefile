@@ -393,7 +393,17 @@ flat-timing-raised:
 # The top takes the routed slice's views only if they stand when make reads
 # the makefiles (TOP_SLICE_VIEWS), so the slice is built by a make of its
 # own before the top and the ECO rounds.
-.PHONY: signoff flat-timing-raised
+# A release applies the release bars to every configuration, which leave
+# out the extra benches and fail on any open item. It judges what make
+# signoff built, the slice before the top.
+.PHONY: signoff release flat-timing-raised
+release:
+	status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml --release || status=1; \
+	done; \
+	exit $$status
+
 signoff:
 	$(MAKE) --no-print-directory slice-final slice-views
 	$(MAKE) --no-print-directory top-final slice-eco top-eco
