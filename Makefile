@@ -420,6 +420,25 @@ signoff:
 	exit $$status
 
 # ===========================================================================
+# Pictures
+# ===========================================================================
+
+# Floorplan pictures of both routed bases, with each region labelled
+PICTURE_DIR := $(BUILD_DIR)/pictures
+
+.PHONY: pictures
+pictures: $(TOP_BUILD)/final.done $(SLICE_WORK)/base/final.done flow/common/floorplan_picture.py
+	mkdir -p $(PICTURE_DIR)
+	$(PYTHON) flow/common/floorplan_picture.py --def $(TOP_BUILD)/final.def --lef $(TOP_LEFS) \
+	  --blocks cfe_slice --srams $(TOP_SRAMS) --block-labels --width 1000 \
+	  --label "south strip@60,28" --label "west column@11,60@90" --label "noise RAM@11,170@90" \
+	  --label "channel@127,95@90" --label "channel@240.5,95@90" --label "channel@354,95@90" \
+	  --label "output banks@380,31" --out $(PICTURE_DIR)/cfe_top.png
+	$(PYTHON) flow/common/floorplan_picture.py --def $(SLICE_WORK)/base/final.def --lef $(SLICE_LEFS) \
+	  --srams $(SLICE_MACROS) --width 480 --label "landing banks@2,80" --label "factor banks@80,54" \
+	  --out $(PICTURE_DIR)/cfe_slice.png
+
+# ===========================================================================
 # Continuous integration
 # ===========================================================================
 
