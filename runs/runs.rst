@@ -54,6 +54,7 @@ Run   Record                        Stage              Period (ps)  WNS (ps)    
 026   026_release_build.rst         sign-off, open     1,017.25     46.8        0.0        12.3        1         0      3,679       --
 027   027_mutants_release.rst       mutants, release   1,017.25     --          --         --          --        --     --          --
 028   028_handoff.rst               hand-off           1,017.25     46.8        0.0        12.3        --        --     --          --
+029   029_top_grid_attempts.rst     grid, drop         1,017.25     33.6        0.0        --          22        --     --          --
 ====  ============================  =================  ===========  ==========  =========  ==========  ========  =====  ==========  ========
 
 Global placement ended each placement run at an overflow of 0.10, the
@@ -89,7 +90,8 @@ repeated the mutants check of both levels as a release runs it, without
 the slice port bench, on the RTL of commit 4288a47. Run 028 wrote the
 hand-off views of both revisions and compared the top's port slack with
 the sign-off command's timing of each; its row gives the base top's timing
-run.
+run. Run 029 tried three changes of the top's M7 grid against the drop
+analysis; its row gives the densest one, attempt 3, at global route.
 
 Run 015 is the flat timing check of both levels' routed bases. Its WNS is
 the setup slack between registers at SS and its hold the FF corner's,

@@ -49,6 +49,8 @@ def main():
     parser.add_argument("--m7-width", type=float, default=0.544, help="top M7 strap width (um)")
     parser.add_argument("--v6-cuts", type=int, default=28, help="cuts of one M6-M7 array")
     parser.add_argument("--feed-rows", required=True, help="y of the feed rows (um), comma separated")
+    parser.add_argument("--slice-rows", required=True, help="lowest and highest y of the slices (um), comma separated")
+    parser.add_argument("--slice-width", type=float, default=103.464, help="width of a slice (um)")
     args = parser.parse_args()
 
     ground = args.net != "VDD"
@@ -57,17 +59,32 @@ def main():
     if not slices:
         sys.exit("ir_split.py: no slice in the voltage file")
     rows = [float(value) for value in args.feed_rows.split(",")]
+    bottom, top = (float(value) for value in args.slice_rows.split(","))
     name = max(slices, key=lambda key: slices[key][2])
     centre_x, _, drop = slices[name]
 
-    # Pins: M6 segments that leave the slice's node column
-    pins = defaultdict(list)
+    # Pins: the solver takes each pin's current at the M6 node nearest the
+    # pin's middle, which is the slice's centre column
+    nodes = defaultdict(set)
     for segment in segments:
-        if segment[0] == "M6" and segment[3] == "M6" and abs(segment[2] - segment[5]) < EPS:
-            if abs(segment[1] - centre_x) < EPS or abs(segment[4] - centre_x) < EPS:
-                pins[segment[2]].append(segment)
+        if segment[0] == "M6" and segment[3] == "M6" and abs(segment[2] - segment[5]) < EPS \
+                and bottom < segment[2] < top \
+                and min(segment[1], segment[4]) - 3.0 < centre_x < max(segment[1], segment[4]) + 3.0:
+            nodes[segment[2]].update((segment[1], segment[4]))
+    pins = defaultdict(list)
+    for pin_y, xs in nodes.items():
+        node_x = min(xs, key=lambda x: abs(x - centre_x))
+        if abs(node_x - centre_x) > 1.5:
+            continue
+        for segment in segments:
+            if segment[0] != "M6" or abs(segment[2] - pin_y) > EPS:
+                continue
+            if segment[3] == "M6" and (abs(segment[1] - node_x) < EPS or abs(segment[4] - node_x) < EPS):
+                pins[pin_y].append(segment)
+            elif segment[3] == "M7" and abs(segment[1] - node_x) < EPS:
+                pins[pin_y].append(segment)
     if not pins:
-        sys.exit(f"ir_split.py: no M6 pin segment at x = {centre_x} of {name}")
+        sys.exit(f"ir_split.py: no M6 pin node near x = {centre_x} of {name}")
 
     m6_ohm_um = OHMS["M6"] / args.m6_width
     m7_ohm_um = OHMS["M7"] / args.m7_width
@@ -80,8 +97,12 @@ def main():
 
         # Strongest branch: M6 to the first via, the via, then its strap to a feed row
         branch = max(pins[pin_y], key=lambda segment: abs(segment[6]))
-        far_x = branch[4] if abs(branch[1] - centre_x) < EPS else branch[1]
-        m6_mv = abs(branch[6]) * m6_ohm_um * abs(far_x - centre_x) * 1e3
+        node_x = min(nodes[pin_y], key=lambda x: abs(x - centre_x))
+        if branch[3] == "M7":
+            far_x, m6_mv = node_x, 0.0
+        else:
+            far_x = branch[4] if abs(branch[1] - node_x) < EPS else branch[1]
+            m6_mv = abs(branch[6]) * m6_ohm_um * abs(far_x - node_x) * 1e3
         x = far_x
         vias = [s for s in segments if s[0] == "M6" and s[3] == "M7" and abs(s[1] - x) < EPS
                 and abs(s[2] - pin_y) < EPS]
@@ -101,20 +122,41 @@ def main():
         total = m6_mv + v6_mv + m7_mv
         print(f"{pin_y:9.3f} {current * 1e3:6.2f} {m6_mv:7.2f} {v6_mv:7.2f} {m7_mv:7.2f} {total:7.2f} "
               f"{feed - pin_y:8.3f}")
-        for key, value in (("w_m6", m6_mv), ("w_v6", v6_mv), ("w_m7", m7_mv), ("w_sum", total)):
-            totals[key] += current * value
         if current > totals["current"]:
             totals.update(current=current, m6=m6_mv, v6=v6_mv, m7=m7_mv, total=total, pin=pin_y)
 
-    # The strongest pin's branch must account for the node's drop, or the widths are wrong
-    share = {key: totals[key] / totals["total"] * 100 for key in ("m6", "v6", "m7")}
-    print(f"pin {totals['pin']:.3f}: M6 {share['m6']:.0f}%, V6 {share['v6']:.0f}%, M7 {share['m7']:.0f}% "
+    # Loss split: I^2 R of every M6, V6 and M7 segment over the slice, which
+    # sums to the node's drop times the slice's current where that current
+    # alone flows
+    left, right = centre_x - args.slice_width / 2, centre_x + args.slice_width / 2
+    loss = defaultdict(float)
+    for segment in segments:
+        if not (left <= segment[1] <= right and left <= segment[4] <= right):
+            continue
+        amps = abs(segment[6])
+        if segment[0] == segment[3] == "M6" and bottom < segment[2] < top:
+            loss["m6"] += amps ** 2 * m6_ohm_um * abs(segment[4] - segment[1])
+        elif segment[0] == "M6" and segment[3] == "M7" and bottom < segment[2] < top:
+            loss["v6"] += amps ** 2 * via_ohm
+        elif segment[0] == segment[3] == "M7":
+            loss["m7"] += amps ** 2 * m7_ohm_um * abs(segment[5] - segment[2])
+    whole = sum(loss.values())
+    slice_amps = sum(sum(abs(segment[6]) for segment in pins[pin_y]) for pin_y in pins)
+    print(f"loss over the slice {whole * 1e3:.3f} mW against the node's {drop * slice_amps * 1e3:.3f} mW "
+          f"({slice_amps * 1e3:.1f} mA at {drop * 1e3:.2f} mV)")
+    print(f"loss split: M6 {loss['m6'] / whole * 100:.0f}%, V6 {loss['v6'] / whole * 100:.0f}%, "
+          f"M7 {loss['m7'] / whole * 100:.0f}%, or {loss['m6'] / whole * drop * 1e3:.2f}, "
+          f"{loss['v6'] / whole * drop * 1e3:.2f} and {loss['m7'] / whole * drop * 1e3:.2f} mV of the node's drop")
+
+    # The strongest pin's branch and the losses must both account for the
+    # node's drop, or the widths are wrong
+    print(f"pin {totals['pin']:.3f}: M6 {totals['m6'] / totals['total'] * 100:.0f}%, "
+          f"V6 {totals['v6'] / totals['total'] * 100:.0f}%, M7 {totals['m7'] / totals['total'] * 100:.0f}% "
           f"of {totals['total']:.2f} mV, against the node's {drop * 1e3:.2f} mV")
-    weighted = {key: totals["w_" + key] / totals["w_sum"] * 100 for key in ("m6", "v6", "m7")}
-    print(f"weighted by pin current: M6 {weighted['m6']:.0f}%, V6 {weighted['v6']:.0f}%, M7 {weighted['m7']:.0f}%, "
-          f"or {weighted['m6'] * drop * 10:.2f}, {weighted['v6'] * drop * 10:.2f} and {weighted['m7'] * drop * 10:.2f} mV")
     if abs(totals["total"] - drop * 1e3) > 0.03 * drop * 1e3:
         sys.exit("ir_split.py: the branch does not account for the node's drop; check the widths")
+    if abs(whole - drop * slice_amps) > 0.10 * drop * slice_amps:
+        sys.exit("ir_split.py: the losses do not account for the node's drop; check the widths")
 
 
 if __name__ == "__main__":
