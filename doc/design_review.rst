@@ -92,7 +92,9 @@ The table below lists the findings of the first review of the plan.
        reads 1.09% at both periods. The sign-off analysis takes each
        slice's power at its centre and reads 2.62%, listed in
        ``signoff/pending`` as a limit of the command; version 1.6d of the
-       command read the same (run 024).
+       command read the same (run 024). Three changes of the top's M7
+       grid brought that analysis to 1.93% at best, above 1.90%, and
+       added south-strip overflow, so the grid stays (run 029).
    * - R7
      - About 4,500 scan flops and 25,500 other cells fill 61% of the first
        80 x 128 um slice.
@@ -129,7 +131,8 @@ The table below lists the findings of the first review of the plan.
      - runs 013 and 019: no overflow in the north margin. One track
        remains in the south strip (run 019), listed in
        ``signoff/pending``; three placements and floorplans tried in run
-       024 moved it and did not remove it.
+       024 moved it and did not remove it. None of the grid changes of
+       run 029 added overflow in the north margin.
 
 2 Second review
 ===============

@@ -351,36 +351,47 @@ global-route overflow in its south strip, with a clean detailed route
 8 Hand-off views
 ================
 
-``make handoff`` writes the views of each revision and level into
-``build/handoff/<revision>/<level>/``, from the final databases of the flow
-and of the ECO rounds. The views are listed below.
+``make handoff`` builds both revisions of both levels and writes their
+views into ``build/handoff/<revision>/<level>/`` (``base`` and ``raised``,
+``cfe_top`` and ``cfe_slice``), from the final databases of the flow and
+of the ECO rounds. Each folder holds the files listed below.
 
-=============  ======================================================================
-View           Contents
-=============  ======================================================================
-GDS            the merged layout, with the SRAMs and, at the top level, the slices
-LEF            the abstract
-Liberty        one file each at SS, TT and FF, each written in a session with that
-               corner alone loaded
-Netlist        the final netlist
-SPEF           the parasitics extracted from the final layout
-SDC            one stand-alone file per mode (func and shift), with the clock-arrival
-               terms written as numbers
-Manifest       the SHA-256 sum of every file, with the run and the commit that built it
-=============  ======================================================================
+==============================  ==================================================================
+File                            Contents
+==============================  ==================================================================
+``LEVEL.gds``                   the layout; the top's holds the slices of the same revision. The
+                                kit has no layout for its SRAMs, so they are empty cells
+``LEVEL.lef``                   the abstract
+``LEVEL_slow.lib``,             timing views at SS, TT and FF, each written in a session with that
+``LEVEL_typical.lib``,          corner alone loaded, from the functional constraints without their
+``LEVEL_fast.lib``              driving cells
+``LEVEL.v``, ``LEVEL.spef``     the final netlist and its extracted parasitics
+``LEVEL.func.sdc``,             the constraints of each mode, standing alone
+``LEVEL.shift.sdc``
+``MANIFEST.sha256``,            the SHA-256 of every file (``sha256sum -c MANIFEST.sha256``), and the
+``manifest.json``               commit, the run and the databases that the folder was made from
+==============================  ==================================================================
 
-The block's own constraints compute the clock arrivals at the port
-registers in the timing session. The hand-off SDC holds their values
-instead, so that it can be read without the sign-off command.
+The block's own constraints take the mean clock arrival at the port
+registers from the sign-off command's helper. The hand-off SDC holds
+those arrivals as numbers instead, early and late at each corner, each
+with a comment naming the register and database that it was measured
+on, and it takes the corner from the environment variable
+``CFE_CORNER`` (``slow``, ``typical`` or ``fast``). The functional SDC
+fixes the revision's clock period.
 
-``make handoff-check`` reads the top level's hand-off views into a new
-timing session, times its ports there and compares the result with the
-sign-off figures.
+``make handoff-check`` reads each folder's LEF, one corner's Liberty and
+the hand-off SDC into a new timing session, under a netlist that only
+instantiates the block, with clocks propagated, and times every port at
+each corner in both modes. It then compares the top's port slack with the
+sign-off runs of both revisions. Inputs agree within 9 ps (run 028), the
+views reading up to 9 ps better, inside the check's 15 ps tolerance.
+Outputs read 40 to 90 ps worse from the views, because sign-off removes
+the pessimism of the clock tree that the launching register shares with
+the port's reference register, and a number in the SDC cannot carry that
+credit. The views therefore err on the safe side at outputs, and the
+check allows them up to 100 ps below sign-off.
 
-To rebuild the views from a clean checkout, the slice is built by a make of
-its own first (``make slice-final slice-views``), because the top takes the
-routed slice's views only if they stand when make starts (run 026). ``make
-top-final slice-eco top-eco`` then builds the base top and both ECO rounds,
-and ``make handoff`` and ``make handoff-check`` follow. No run of ``make
-handoff`` or ``make handoff-check`` is recorded yet, so this note gives no
-figure from them.
+The SoC's own timing of these ports should use the hand-off views of the
+revision that it integrates. ``make signoff`` must run before ``make
+handoff-check``, which reads the sign-off runs from ``build/signoff``.

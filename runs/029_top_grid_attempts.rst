@@ -116,7 +116,8 @@ None of the three brought VDD within the 1.90% goal. The best, attempt
 that keeps room for the raised revision's power. Each attempt also took M7
 from the global router almost whole (M7 resources fell from 739,714 to
 15,000 to 17,000), and 22 to 32 tracks of overflow appeared in the south
-strip, where the base has 1. A grid confined to the slices would keep
+strip, where the base has 1. None of them had overflow over the slices or
+in the north margin. A grid confined to the slices would keep
 the strip's M7, but it would put the same straps over the slices, so its
 drop there would be about attempt 3's.
 
