@@ -2,9 +2,10 @@
 # ===========================================================================
 # drc_windows.py : windows that a sampled DRC run covered
 # ===========================================================================
-"""List the windows of sampled DRC runs as cells of a 10 um grid."""
+"""List the windows of sampled DRC runs by column and row of the die's window grid."""
 
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
@@ -15,7 +16,7 @@ WINDOW = 10.0
 
 
 def window_box(path):
-    """Box of the small shapes, since supply straps cross a window whole."""
+    """Die and the box of the small shapes, since supply straps cross a window whole."""
     layout = db.Layout()
     layout.read(str(path))
     top = layout.top_cell()
@@ -29,7 +30,7 @@ def window_box(path):
                 box += bounds
     if box.empty():
         sys.exit(f"drc_windows.py: no shape in {path}")
-    return box
+    return top.dbbox(), box
 
 
 def main():
@@ -47,8 +48,14 @@ def main():
             sys.exit(f"drc_windows.py: no violations.txt in {run}")
         cells = []
         for path in windows:
-            box = window_box(path)
-            cells.append((int((box.left + box.right) / 2 // WINDOW), int((box.bottom + box.top) / 2 // WINDOW)))
+            die, box = window_box(path)
+
+            # The die is cut into windows of about 10 um, as many as fit
+            pitch_x = die.width() / math.ceil(die.width() / WINDOW - 1e-6)
+            pitch_y = die.height() / math.ceil(die.height() / WINDOW - 1e-6)
+            cells.append((int((box.left + box.right) / 2 // pitch_x), int((box.bottom + box.top) / 2 // pitch_y)))
+        if len(set(cells)) != len(cells):
+            sys.exit(f"drc_windows.py: two windows of {run} map to one cell")
         cells.sort(key=lambda cell: (cell[1], cell[0]))
         new = [cell for cell in cells if cell not in seen]
         for cell in cells:
