@@ -124,15 +124,16 @@ Level      Round                     Sign-off command's count  Project's count  
                                                                                        most)
 =========  ========================  ========================  ======================  ===============  ======================  ========================
 cfe_slice  ``cfe_slice_round1.tcl``  22 of 45,188 placed       22: 17 added, 5         0.049% by the    proved, scan_en held    SIGNOFF PASS, 29 passed
-                                     cells; its split into     resized, none moved or  command, 0.05%   at 0 (020)              (020, 024, 026)
-                                     kinds is not recorded     removed (020)           by the
-                                     (020)                                             project's count
-                                                                                       (020)
+                                     cells: 17 added, 5        resized, none moved or  command, 0.05%   at 0 (020)              (020, 024, 026, 031);
+                                     resized, none moved or    removed (020)           by the                                   release PASS, 30 passed
+                                     removed, 40 nets                                  project's count                          (030)
+                                     rerouted (030)                                    (020)
 cfe_top    ``cfe_top_round1.tcl``    20: 1 added, 12 resized,  15: 1 added, 12         0.078% by the    proved with the         SIGNOFF OPEN, 30 passed,
-                                     7 moved, none removed     resized, 2 moved, none  command, 0.06%   checker's rule against  open on the drop
-                                     (021)                     removed (021)           by the           several clocks turned   analysis alone (021,
-                                                                                       project's count  off (021)               024, 026)
-                                                                                       (021)
+                                     7 moved, none removed,    resized, 2 moved, none  command, 0.06%   checker's rule against  open on the drop
+                                     39 nets rerouted (021,    removed (021)           by the           several clocks turned   analysis alone (021,
+                                     030)                                              project's count  off (021)               024, 026, 031); release
+                                                                                       (021)                                    FAIL on that analysis
+                                                                                                                                alone, 31 passed (030)
 =========  ========================  ========================  ======================  ===============  ======================  ========================
 
 The two counts of the top differ because the sign-off command also counts
@@ -146,5 +147,6 @@ command's own checks of the final netlist against the synthesized netlist
 and the RTL also passed in runs 020 and 021, since neither verdict lists
 them as open or not applicable. The top's verdict stays open
 only on the drop analysis's one-point slice power, which ``signoff/pending``
-lists as a limit of the command. The top level is not signed off, so its
-row holds the latest recorded runs and may change when the top is rebuilt.
+lists as a limit of the command, and a release fails on it. The top level
+is not signed off, so its row holds the latest recorded runs and may change
+when the top is rebuilt.
