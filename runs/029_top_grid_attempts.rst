@@ -2,9 +2,9 @@
 .. 029_top_grid_attempts.rst : top grid against a slice drawing at its centre
 .. ===========================================================================
 
-====================================================
+=====================================================
 029 Top grid against a slice that draws at its centre
-====================================================
+=====================================================
 
 The sign-off command's drop analysis takes each hardened slice's power
 (74.3 mW, 106 mA) at the middle of each of its M6 supply pins. The
