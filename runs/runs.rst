@@ -55,6 +55,8 @@ Run   Record                        Stage              Period (ps)  WNS (ps)    
 027   027_mutants_release.rst       mutants, release   1,017.25     --          --         --          --        --     --          --
 028   028_handoff.rst               hand-off           1,017.25     46.8        0.0        12.3        --        --     --          --
 029   029_top_grid_attempts.rst     grid, drop         1,017.25     33.6        0.0        --          22        --     --          --
+030   030_release_bars_drc.rst      release, drc       1,017.25     46.8        0.0        12.3        --        0      --          --
+031   031_release_1_0.rst           sign-off, open     1,017.25     46.8        0.0        12.3        1         0      3,679       --
 ====  ============================  =================  ===========  ==========  =========  ==========  ========  =====  ==========  ========
 
 Global placement ended each placement run at an overflow of 0.10, the
@@ -91,7 +93,11 @@ the slice port bench, on the RTL of commit 4288a47. Run 028 wrote the
 hand-off views of both revisions and compared the top's port slack with
 the sign-off command's timing of each; its row gives the base top's timing
 run. Run 029 tried three changes of the top's M7 grid against the drop
-analysis; its row gives the densest one, attempt 3, at global route.
+analysis; its row gives the densest one, attempt 3, at global route. Run
+030 applied the release bars to both revisions of both levels and ran
+more DRC seeds; its row gives the base top's release run. Run 031 is
+release 1.0, ``make signoff`` and ``make handoff`` from a clean checkout of
+commit 7fb71f1; its row gives the base top.
 
 Run 015 is the flat timing check of both levels' routed bases. Its WNS is
 the setup slack between registers at SS and its hold the FF corner's,
