@@ -261,8 +261,8 @@ The top level's figures, which include its four slices, are listed below.
 Figure                                      Base                Raised
 ==========================================  ==================  ==================
 Power at the workload                       371.2 mW (024)      378.8 mW (021)
-Drop, sign-off analysis, VDD / VSS          2.62% / 2.48%       2.68% / not
-                                            (024)               recorded (021)
+Drop, sign-off analysis, VDD / VSS          2.62% / 2.48%       2.68% / 2.53%
+                                            (024, 031)          (030)
 Drop, distributed check, VDD / VSS          1.091% / 1.042%     1.09%, rail not
                                             (026)               recorded (022)
 Drop at the slice pins, with the slice's    0.89% (022)         0.91% (022)

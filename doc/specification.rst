@@ -894,6 +894,15 @@ The top level's clock tree runs from clk down the channel between u_slice1 and
 u_slice2 into the south strip and balances the slices' insertion delay against
 the top's own flops.
 
+The routed slice of run 031 is pictured below, north up, with its six SRAMs
+in orange and its standard cells in blue. The four input banks of the landing
+stand in the south-west corner, the two factor banks in the south-east, and
+the Gram array and the Cholesky engine fill the rest.
+
+.. image:: ../runs/031_slice_floorplan.png
+   :width: 480
+   :alt: routed cfe_slice with its SRAMs
+
 15 Power grid
 =============
 
@@ -925,4 +934,9 @@ an even multiple of 0.024 um breaks the design rules.
 A slice draws its current across the whole width of its straps. The drop
 at the top is judged with each slice's power shared over 24 columns of its
 straps, and the slice's own drop, computed with its pins held ideal, adds
-to the drop at its pins.
+to the drop at its pins. Where a slice's current gathers at its centre
+column, as the sign-off command's analysis takes it, half of the drop lies
+in the slice's own M6 pins and half in the top's M7 straps. Run 029 tried
+M7 straps up to the densest that the design rules allow against that case.
+The best reached 1.93%, above the 1.90% goal, and took M7 from the south
+strip's routing, so the grid in the table above was kept.

@@ -4,6 +4,14 @@
 
 # Irbid-CFE
 
+![Floorplan of the routed top level](runs/031_top_floorplan.png)
+
+The routed top level of run 031, north up: the four hardened slices in light
+blue with 10 um channels between them, the south strip below them, the west
+column at the left, the top's standard cells in dark blue, and its SRAMs in
+orange (the six output banks in the strip and the noise RAM in the column).
+`make pictures` draws it from the routed DEF.
+
 Irbid-CFE factors the noise-regularized 8x4 channel matrix of every subcarrier
 of one 100 MHz carrier for a radio-unit baseband SoC. It takes each
 subcarrier's channel matrix H from the channel estimator as four 256-bit
@@ -16,10 +24,60 @@ the noise variance and returns the records in order. The design is in ASAP7,
 with 6 SRAM macros in each slice and 7 at the top, for 983.04 MHz and, after a
 timing ECO, 1,013.76 MHz.
 
-![Routed top level](runs/019_top_route.png)
+## Release 1.0
 
-The picture is the routed top level of run 019, with the four routed
-slices (`runs/`).
+Release 1.0 is commit 7fb71f1. Run 031 built it from a clean checkout
+with `make signoff` and `make handoff`. Run 030 applied the sign-off
+command's release bars to every level of both revisions, on layouts whose
+netlists and DEFs are byte for byte those of run 031 and whose GDS files
+differ only in their dates. The verdicts are listed below.
+
+| Level and revision | `make signoff` (run 031) | `--release` (run 030) |
+|---|---|---|
+| cfe_slice, base 983.04 MHz | SIGNOFF PASS | SIGNOFF PASS |
+| cfe_slice, raised 1,013.76 MHz | SIGNOFF PASS | SIGNOFF PASS |
+| cfe_top, base 983.04 MHz | SIGNOFF OPEN: ir, goals | SIGNOFF FAIL: ir, goals |
+| cfe_top, raised 1,013.76 MHz | SIGNOFF OPEN: ir | SIGNOFF FAIL: ir |
+
+The slice is signed off at both periods, and a release passes it, the
+mutants check included without the slice port bench. The top is not signed
+off at either period, so neither is the design as a whole. Every check of
+the top passes except the static drop. The sign-off command's analysis takes
+each hardened slice's power at the middle of each of its supply pins, one
+column at the slice's centre, and reads 2.62% at the base and 2.68% at the
+raised period, against the top's 2.0% share and the base's 1.90% goal. Three
+changes of the top's M7 grid brought that case to 1.93% at best and cost
+south-strip routing, so the grid was kept (run 029). The rows stand in
+`signoff/pending` with reasons that start with `tool:`, and a release fails on
+them. The project's own check, which shares each slice's power over 24
+columns of its straps with the same solver (`make top-ir-distributed`), reads
+1.09% at both periods. This check stands in until the command can judge a
+slice that draws its current across its straps.
+
+The other open items are listed below.
+
+- One track of global-route overflow remains in the top's south strip. The
+  detailed route is clean (runs 024 and 031), and the grid changes of run 029
+  added overflow there rather than removing it.
+- DRC ran on samples of 10 um windows: the sign-off runs' own and three more
+  seeds at each level's base and one at each raised revision, none with a
+  marker (run 030). They covered 97 of the slice's 187 windows and 413 of the
+  top's 1,034, and no run covered a whole die.
+- Paths into the SRAMs, power and static drop rest on the SRAMs' typical-only
+  views, derated by 10% for timing, so they are estimates.
+- The hand-off views time the top's outputs 40 to 90 ps worse than sign-off,
+  because a number in the SDC cannot carry sign-off's credit for a shared
+  clock tree. Inputs agree within 9 ps (runs 028 and 031).
+- Eleven mutants survive, none reachable at the top-level ports (runs 023,
+  027 and 030), three of them on register structure with no checker. Weaknesses found in the RTL are listed for the next RTL change: the
+  engine's `stage_valid` chain repeats the decoded step in 9 flops, the scale
+  unit toggles on idle turns, and the input port's head-tag register has no
+  reset.
+
+The hand-off of each revision and level (`make handoff`, described below)
+holds the merged GDS, the LEF abstract, Liberty at SS, TT and FF, the final
+netlist and SPEF, a stand-alone SDC for each mode and a manifest of SHA-256
+sums. `doc/integration.rst` gives what the SoC must provide and what it gets.
 
 ## Status
 
@@ -30,63 +88,38 @@ die is 465.264 x 217.080 um (2.14:1), with channels of 10.008 um between the
 slices. An RTL change after freeze needs a reason from a report, a review or
 a failing test, written in its commit.
 
-The slice is signed off at the base period (SIGNOFF PASS, run 018) and at
-the raised period after its ECO round (SIGNOFF PASS, run 020). The top's
-whole sign-off runs end SIGNOFF OPEN at the base period (run 019, 28 checks
-passed) and at the raised period (run 021, 30 checks passed). The
-only check that they leave open is the static drop: the sign-off command's
-analysis takes each hardened slice's power at the slice's centre and reads
-2.62%, against the top's share of 2.0% and the goal of 1.90%. This is a
-limit of the command, so its rows in `signoff/pending` start with `tool:`.
-The project's own check, which shares each slice's power over 24 columns of
-its supply straps with the same solver (`make top-ir-distributed`), reads
-1.09% at both periods. Until the command can judge it, the top and so the
-design as a whole are not signed off. One track of global-route overflow
-is also left in the top's south strip, where the detailed route is clean;
-a lower placement density, a soft blockage under the slices and a taller
-strip each moved it without removing it (run 024).
-
-Run 024 rebuilt every level from the committed files on a new machine: the
-final netlists were byte for byte those of runs 018 to 022, and the four
-whole sign-off runs, repeated with version 1.6d of the sign-off command,
-gave the same verdicts and figures, the drop analysis's 2.62% included.
-Run 025 committed the invariants behind the mutant survivors as checkers
-bound into the RTL (`tests/invariants`); they pass in every top-level
-testbench run and each is seen to fail on a broken copy. Run 026 ran
-`make signoff` in a fresh clone of commit 5380f6f: it rebuilt both levels
-and both ECO rounds to the same netlists, gave the same four verdicts and
-passed every own check, in 6,998 seconds. A fresh clone of that commit
-passed `.ci/run` in 1,050 seconds. Run 027 repeated the mutants check of
-both levels as a release runs it, without the slice port bench: both levels
-meet the bars, slice mutant 90 survives again, and no survivor can be
-reached at the top-level ports.
-
 The table below compares the specification's targets with the measured
-results. Each figure names the run that produced it. Runs 018 to 023 were
-made on the RTL of commit 4288a47 and the flow of commit 1a992d5 or later,
-and their figures in this README come from the run records of commit 15f741f and the sign-off command's recorded figures in `runs/signoff.csv`.
+results of run 031, made on commit 7fb71f1 with the RTL of commit
+4288a47. Figures marked est. rest on the SRAMs' typical-only views: every
+path into an SRAM, the power and the static drop.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, sustained workload | 92 M/s at least | 98.3 factorizations per us | bench `test=workload` | met |
-| Slice setup / hold, base | 1,017.25 ps | +67.4 ps SS / +9.5 ps FF | 018 | signed off |
-| Slice setup / hold, raised | 986.43 ps | +36.6 ps SS / +9.5 ps FF | 020 | signed off |
-| Slice ECO changed cells | 4% at most | 0.049% (17 hold buffers, 5 resized) | 020 | met |
-| Top setup / hold, base | 1,017.25 ps | +46.8 ps SS / +12.3 ps FF | 019 | met, sign-off open on drop |
-| Top setup / hold, raised | 986.43 ps | +19.5 ps SS / +12.3 ps FF | 021 | met, sign-off open on drop |
-| Top ECO changed cells | 4% at most | 0.078% by the sign-off command (1 added, 12 resized, 7 moved), 0.06% by the project's count | 021 | met |
-| Flat timing, both levels | no negative slack | base +32.5 ps SS / +9.5 ps FF, raised +5.8 ps SS / +9.5 ps FF | 022 | met |
-| Slice cells | about 30,000 | 37,502 after synthesis, 45,171 placed | 018 | over the plan |
-| Slice utilization at start | 53% | 52.9% | 018 | met |
-| Channels between slices | 12 um at most | 10.008 um | 019 | met |
-| Die | near 2.2:1 | 465.264 x 217.080 um, 2.14 | 019 | met |
-| SLVT share per level | 35% at most | slice 6.4%, top 1.2% | 022 | met |
-| Scan chains | 1,000 flops at most | slice 896, top 896 through the slices, 89 on axi_clk | 022 | met |
-| Static IR, slice | 0.95% base | 0.67% base, 0.69% raised | 018, 020 | met |
-| Static IR, top | 1.90% base | sign-off analysis 2.62% (slice power at one column); own distributed check 1.09% | 019, 022, 024 | open (tool limit) |
-| DRC, both levels | no marker | none in the sign-off samples (38 and 207 windows); M4 width rules clean on the whole GDS | 018, 019 | met |
-| Global route overflow, top | none | 1 track in the south strip, none in the north margin | 019, 024 | open |
-| Mutants caught | 85% all, 70% control | slice 28/30 and 17/20 with the slice port bench, 28/30 and 16/20 without it as at a release; top 27/30 and 18/20; survivors traced | 023, 027 | met, 11 survivors listed at a release |
+| Throughput, sustained workload | 92 M/s at least | 98.3 factorizations per us base, 101.38 raised | 031 (bench `test=workload`) | met |
+| Slice setup / hold, base | 1,017.25 ps | +67.4 ps SS / +9.5 ps FF, paths into SRAMs est. | 031 | signed off |
+| Slice setup / hold, raised | 986.43 ps | +36.6 ps SS / +9.5 ps FF, paths into SRAMs est. | 031 | signed off |
+| Slice ECO changed cells | 4% at most | 0.049% (17 added, 5 resized) | 031 | met |
+| Top setup / hold, base | 1,017.25 ps | +46.8 ps SS / +12.3 ps FF, paths into SRAMs est. | 031 | met, sign-off open on drop |
+| Top setup / hold, raised | 986.43 ps | +19.5 ps SS / +12.3 ps FF, paths into SRAMs est. | 031 | met, sign-off open on drop |
+| Top ECO changed cells | 4% at most | 0.078% by the sign-off command (1 added, 12 resized, 7 moved), 0.06% by the project's count | 031 | met |
+| Flat timing, both levels | no negative slack | base +32.5 ps SS / +9.5 ps FF, raised +5.8 ps SS / +9.5 ps FF | 031 | met |
+| Slice cells | about 30,000 (60,000 at most) | 37,502 after synthesis, 45,171 placed | 031 | over the plan, within the limit |
+| Slice outline | 53% utilization at the start, 17,069 um2 at most | 103.464 x 164.970 um, 17,068.5 um2, 52.9% at the floorplan | 031 | met |
+| Die | near 2.2:1, 101,000 um2 at most | 465.264 x 217.080 um, 2.14:1, 100,999.5 um2 | 031 | met |
+| Channels between slices | 12 um at most | 10.008 um | 031 | met |
+| SLVT share per level | 35% at most | slice 6.4%, top 1.2% | 031 | met |
+| Scan chains | 1,000 flops at most | slice 12 chains of at most 896 flops; top 56 chains, 48 through the slices, 7 of at most 759 clk flops and 1 of 89 axi_clk flops | 031 | met |
+| Power at the workload, est. | none | slice 74.3 mW base, 75.8 mW raised; top with its slices 371.2 mW, 378.8 mW | 031 | estimate |
+| Static drop, slice, est. | 0.95% base, 1.0% share | 0.67% base, 0.69% raised | 031 | met |
+| Static drop, top, est. | 1.90% base, 2.0% share | sign-off analysis 2.62% base, 2.68% raised (slice power at one column); 1.93% with the best grid change; own distributed check 1.09% | 031, 029 | open (tool limit) |
+| DRC, both levels | no marker | none in any sampled window: 97 of the slice's 187, 413 of the top's 1,034 | 030 | met on the samples |
+| Global route overflow, top | none | 1 track in the south strip, none in the north margin | 031 | open |
+| Mutants caught | 85% all, 70% control | slice 28/30 and 16/20 at a release; top 27/30 and 18/20; 11 survivors traced | 030 | met |
+| Hand-off port timing | as signed off | inputs within 9 ps; outputs 40 to 90 ps worse from the views | 031 | outputs pessimistic |
+
+Runs 018 to 022 first reached these figures. Every later rebuild, on two
+machines (runs 024, 026, 030 and 031), gave byte-identical final netlists and
+the same verdicts. The runs table (`runs/runs.rst`) lists every run.
 
 ## Building
 
@@ -103,6 +136,8 @@ versions. The build writes into `build/`.
 | `make slice-eco`, `make top-eco` | the raised revision's ECO round on a level's routed base |
 | `make signoff` | both revisions of both levels to GDS, then the sign-off command on each and the project's own checks, the distributed drop check among them |
 | `make top-ir-distributed` | the top's static drop with each slice's power shared over its straps (`TOP_IR_PARTS=1` takes it whole) |
+| `make release` | the sign-off command's release bars on each level of both revisions, after `make signoff` |
+| `make pictures` | the labelled floorplan pictures of both routed bases |
 | `make handoff` | both revisions of both levels to GDS, then the views for chip integration and `make handoff-check` |
 | `make handoff-check` | each hand-off read back from its folder alone and timed at every corner, the top's port slack compared with its sign-off runs |
 
@@ -137,7 +172,7 @@ revisions, whose folders `HANDOFF_SIGNOFF_BASE` and
 `build/signoff/cfe_top-eco` by default). Inputs must agree within 15 ps.
 Outputs may read up to 100 ps worse as well, because sign-off credits the
 clock tree that the launching register shares with the reference register,
-which a number cannot carry. Run 028 records the comparison.
+which a number cannot carry. Runs 028 and 031 record the comparison.
 
 ## Documents
 
@@ -145,7 +180,7 @@ which a number cannot carry. Run 028 records the comparison.
 |---|---|
 | `doc/specification.rst` | function, formats, arithmetic, architecture, timing, floorplan and grid |
 | `doc/interface.rst` | ports, registers, reset timing and collisions, to verify from |
-| `doc/integration.rst` | clocks, resets, links and power for chip integration |
+| `doc/integration.rst` | clocks, resets, port budgets, power, scan and the hand-off views of both revisions, for chip integration |
 | `doc/design_review.rst` | plan review findings and the test or run covering each |
 | `runs/runs.rst` | the runs table and a record of each run |
 | `tools/README.rst` | the tools, their versions and the step each runs |
