@@ -94,3 +94,5 @@ Continuous integration
 A fresh clone of commit 9f62203, which differs from 7fb71f1 in scripts
 that no make target of CI runs and in documents, ran ``.ci/run`` with an
 empty HOME on 3 cores beside this run and exited 0 after 1,661 seconds.
+A fresh clone of commit a183551, which adds this record, the pictures
+and the README, exited 0 after 1,009 seconds on 8 cores.
