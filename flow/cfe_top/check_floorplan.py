@@ -117,13 +117,15 @@ class Layout:
         self.nets[name] = terminals
 
     def read_stripes(self, net, statement):
-        pattern = (r"(?:ROUTED|NEW)\s+M7\s+\d+\s+\+\s+SHAPE\s+STRIPE\s+"
+        pattern = (r"(?:ROUTED|NEW)\s+M7\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+"
                    r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)")
         for found in re.finditer(pattern, statement):
-            if found.group(3) not in ("*", found.group(1)):
+            width, x, y, x_end, y_end = found.groups()
+            if x_end not in ("*", x):
                 continue
-            low, high = sorted((int(found.group(2)), int(found.group(4).replace("*", found.group(2)))))
-            self.stripes[net].append((int(found.group(1)) / self.scale, low / self.scale, high / self.scale))
+            low, high = sorted((int(y), int(y_end.replace("*", y))))
+            self.stripes[net].append((int(x) / self.scale, low / self.scale, high / self.scale,
+                                      int(width) / self.scale))
 
 
 def macro_size(lef_paths, name):
@@ -311,12 +313,13 @@ def check_feed_points(layout, checks, sources_path):
         points = sources.get(net, [])
         checks.expect(bool(stripes) and bool(points), f"{net}: {len(stripes)} M7 stripes, {len(points)} feed points")
         off = [point for point in points
-               if point[0] != "M7" or not any(abs(point[1] - x) < 0.3 and low <= point[2] <= high
-                                              for x, low, high in stripes)]
-        checks.expect(not off, f"{net}: every feed point on one of its M7 stripes")
+               if point[0] != "M7" or not any(abs(point[1] - x) <= width / 2 and low <= point[2] <= high
+                                              for x, low, high, width in stripes)]
+        checks.expect(not off, f"{net}: every feed point on one of its M7 stripes"
+                      + (f", not {off[0]}" if off else ""))
         worst = 0.0 if stripes else float("inf")
-        for x, low, high in stripes:
-            ys = sorted(point[2] for point in points if abs(point[1] - x) < 0.3 and low <= point[2] <= high)
+        for x, low, high, width in stripes:
+            ys = sorted(point[2] for point in points if abs(point[1] - x) <= width / 2 and low <= point[2] <= high)
             if not ys:
                 worst = float("inf")
                 break
