@@ -44,8 +44,13 @@ CHECK_FLOORPLAN := flow/common/check_floorplan.py
 PICTURE_SCRIPT  := flow/common/picture.tcl
 EXPORT_SCRIPT   := flow/common/export.tcl
 
+# The released design: both revisions of both levels to GDS. The top takes
+# the routed slice's views only if they stand when make reads the
+# makefiles (TOP_SLICE_VIEWS), so the slice is built by a make of its own.
 .PHONY: all FORCE
-all: slice-views slice-place-checks slice-final-raised
+all:
+	$(MAKE) --no-print-directory slice-final slice-views
+	$(MAKE) --no-print-directory top-final slice-eco top-eco
 
 FORCE:
 
@@ -390,12 +395,10 @@ flat-timing-raised:
 	  FLAT_SLICE_NETLIST=$(ECO_SLICE_VIEWS)/cfe_slice.v FLAT_SLICE_SPEF_SS=$(ECO_SLICE_VIEWS)/cfe_slice.spef \
 	  FLAT_TOP_NETLIST=$(ECO_TOP)/final.v FLAT_TOP_SPEF_SS=$(ECO_TOP_SPEF)
 
-# The top takes the routed slice's views only if they stand when make reads
-# the makefiles (TOP_SLICE_VIEWS), so the slice is built by a make of its
-# own before the top and the ECO rounds.
-# A release applies the release bars to every configuration, which leave
-# out the extra benches and fail on any open item. It judges what make
-# signoff built, the slice before the top.
+# make signoff builds the released design (all) and judges it. A release
+# applies the release bars to every configuration, which leave out the
+# extra benches and fail on any open item. It judges what make signoff
+# built, the slice before the top.
 .PHONY: signoff release flat-timing-raised
 release:
 	status=0; \
@@ -404,9 +407,7 @@ release:
 	done; \
 	exit $$status
 
-signoff:
-	$(MAKE) --no-print-directory slice-final slice-views
-	$(MAKE) --no-print-directory top-final slice-eco top-eco
+signoff: all
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml || status=1; \

@@ -217,10 +217,7 @@ handoff-check: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CHECK)/$(level)/check
 	  { $(call handoff_compare,raised); } || status=1; \
 	  exit $$status
 
-# Both revisions of both levels are built first, the slice by a make of
-# its own as under signoff.
-handoff:
-	$(MAKE) --no-print-directory slice-final slice-views
-	$(MAKE) --no-print-directory top-final slice-eco top-eco
+# Both revisions of both levels are built first (all).
+handoff: all
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-check
