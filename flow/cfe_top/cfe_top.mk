@@ -141,7 +141,7 @@ $(TOP_BUILD)/synth.done: $(TOP_BUILD)/synth.stamp
 $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.done FORCE
 	$(STAMP) $@ $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW_FILES) $(TOP_SLICE_LEF) $(TOP_SLICE_FAST_LIB) \
 	  flow/cfe_top/floorplan.py flow/cfe_top/place_pins.tcl flow/cfe_top/place_macros.tcl \
-	  flow/cfe_top/pdn.tcl flow/cfe_top/gap_straps.tcl flow/cfe_top/feed_points.py flow/cfe_top/post_floorplan.tcl flow/common/scan_swap.tcl \
+	  flow/cfe_top/pdn.tcl flow/cfe_top/feed_points.py flow/cfe_top/post_floorplan.tcl flow/common/scan_swap.tcl \
 	  --value "$(TOP_PERIOD) $(LAYOUT_DONT_USE)"
 
 $(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/floorplan.stamp

@@ -48,7 +48,6 @@ export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(CFE_ROOT)/flow/cfe_top/pdn.tcl
-export POST_PDN_TCL        = $(CFE_ROOT)/flow/cfe_top/gap_straps.tcl
 
 # Flops become scan flops once the floorplan stands, and the slices'
 # clock pins take their insertion delay off for placement.

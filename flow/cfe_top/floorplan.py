@@ -45,13 +45,6 @@ M7_WIDTH = 0.544
 M7_PITCH = 2.16
 M7_OFFSET = 1.0
 
-# Over the slices a narrower strap stands in each gap of that pattern, so
-# the slice row has one pattern. The grid generator drops a strap that
-# lies within twice the wide-metal spacing (0.144 um) of another set's,
-# which leaves 0.16 um of the width table for the 0.536 um gap.
-GAP_M7_WIDTH = 0.16
-GAP_M7_SPACING = 0.144
-
 # Pin spans
 EDGE_KEEP = 2.0                # clear of the die corners
 HALF_GAP = 1.0                 # between the estimator and detector halves
@@ -114,7 +107,6 @@ def derive(slice_width, slice_height):
     return {
         "die": (0.0, 0.0, die_width, die_height),
         "grid": (M7_WIDTH, m7_spacing, M7_PITCH, M7_OFFSET),
-        "gap_grid": gap_straps(),
         "core": tuple(round(value, 4) for value in core),
         "slice_size": (slice_width, slice_height),
         "channel": channel,
@@ -124,14 +116,6 @@ def derive(slice_width, slice_height):
         "pins": pins,
         "aspect": die_width / die_height,
     }
-
-
-def gap_straps():
-    """Width, spacing and offset of the straps that stand in the gaps of the die's pattern."""
-    gap = M7_PITCH / 2 - M7_WIDTH
-    if (gap - GAP_M7_WIDTH) / 2 <= GAP_M7_SPACING:
-        sys.exit(f"floorplan.py: {GAP_M7_WIDTH} um gap straps leave {GAP_M7_SPACING} um or less in a {gap:.3f} um gap")
-    return (GAP_M7_WIDTH, round(M7_PITCH / 2 - GAP_M7_WIDTH, 4), round(M7_OFFSET + 0.75 * M7_PITCH, 4))
 
 
 def fmt(values):
@@ -173,9 +157,6 @@ def write_tcl(plan, path):
         f"set cfe_m7_spacing    {plan['grid'][1]:.4f}",
         f"set cfe_m7_pitch      {plan['grid'][2]}",
         f"set cfe_m7_offset     {plan['grid'][3]}",
-        "",
-        f"set cfe_gap_m7        {{{fmt(plan['gap_grid'])}}}",
-        f"set cfe_slice_size    {{{fmt(plan['slice_size'])}}}",
     ]
     path.write_text("\n".join(lines) + "\n")
 
@@ -196,8 +177,6 @@ def main():
     die = plan["die"]
     print(f"slice {size[0]:.3f} x {size[1]:.3f} um, channel {plan['channel']:.3f} um, "
           f"die {die[2]:.3f} x {die[3]:.3f} um, aspect {plan['aspect']:.2f}")
-    gap = plan["gap_grid"]
-    print(f"gap straps over the slices: {gap[0]} um, offset {gap[2]} um")
 
 
 if __name__ == "__main__":

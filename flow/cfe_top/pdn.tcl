@@ -27,13 +27,6 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width $cfe_m7_width -spacing $cfe_m7_spacing \
     -pitch $cfe_m7_pitch -offset $cfe_m7_offset -starts_with POWER
 
-# Gap straps between those. They are laid over the whole die, so that they
-# cross the slices' pins as the core straps do, and gap_straps.tcl keeps
-# only their lengths over the slices.
-lassign $cfe_gap_m7 gap_width gap_spacing gap_offset
-add_pdn_stripe -grid top -layer M7 -width $gap_width -spacing $gap_spacing \
-    -pitch $cfe_m7_pitch -offset $gap_offset -starts_with POWER
-
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -58,4 +51,3 @@ define_pdn_grid -name sram -macro -cells {fakeregfile_64x64 fakeram7_256x32} \
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-
