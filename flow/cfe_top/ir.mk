@@ -9,7 +9,7 @@
 # It reads the slice's power and own drop from the slice's sign-off report,
 # adds that drop to the drop at the slice pins, and judges the sum and the
 # top's own cells against TOP_IR_LIMIT_PCT. TOP_IR_PARTS = 1 takes each
-# slice whole, as the sign-off analysis does, and fails.
+# slice whole, as the sign-off analysis does.
 
 TOP_IR_PARTS        ?= 24
 TOP_IR_LIMIT_PCT    ?= 1.90
