@@ -179,3 +179,51 @@ The cases below came from a second reading of the plan.
        its misses at 986.43 ps are checked against the 4% allowance.
      - runs 004, 009 and 014: the slice meets 986.43 ps after placement
        and after routing, and its ECO round changed 0.04% of its cells.
+
+3 Grid revision review
+======================
+
+The plan's grid revision for release 1.1 was read against the requirements
+and against the drop analysis's case of a slice's current entering at its
+centre. The cases below came from that reading and from a resistor model
+of that case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1
+     - With release 1.0's feed points held as fixed coordinates, a uniform
+       M7 pitch of 1.232 or 1.44 um leaves only 22 or 24 of the 48 VDD
+       points over a slice on a VDD strap. The rest land on VSS straps or
+       in gaps, and the top reads 2.11 to 2.16% even with 0.544 um M6
+       straps.
+     - high
+     - The SoC grid's five rows are fixed, and every M7 strap of a net is
+       fed where it crosses a row, so a denser grid gets more points on the
+       same rows. The integration notes give the rows, not the points. One
+       die-wide pattern is used over the slice row, because a pattern drawn
+       from each slice's edge shifts by 1.152 um from slice to slice
+       against the die's pitch.
+     - run 032: the feed points of both attempts counted by net (1,070 and
+       1,822 a net) and every one found within the width of a strap of its
+       own net by ``flow/cfe_top/check_floorplan.py``, which was seen to
+       fail on a point moved onto the other net's strap.
+   * - G2
+     - The plan allowed "wider or more" M6 straps in the slice. By the
+       model, 0.416 um straps alone read 2.17%, and 1.99% with added M7
+       straps, over the 1.90% goal.
+     - medium
+     - The plan names changes with margin: one 0.544 um strap of each net
+       every 10.8 um, two 0.288 um straps, or two 0.416 um straps if the
+       slice's M6 demand allows. The slice's M6 overflow is read at global
+       route before its base is closed.
+     - run 032: two 0.416 um straps of each net every 5.4 um took 13% of
+       the slice's M6 resource with no overflow, the slice read 0.48%, and
+       the top 1.18% on VDD and 1.19% on VSS at the base; run 033 gives
+       both revisions' sign-off runs.

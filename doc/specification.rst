@@ -913,7 +913,7 @@ in a slice and 1.90% at the top at most. Every SRAM counts as 4 mW. The top's
 grid joins the slices' M6 straps from M7 and is fed at points no more than
 50 um apart, at the pitch of the SoC grid above it, never over whole straps.
 
-The following table lists each level's grid.
+The following table lists each level's grid in release 1.1.
 
 =====  =============================  ===========================================
 Level  Layer                          Straps
@@ -921,22 +921,50 @@ Level  Layer                          Straps
 slice  M1, M2                         rails on every row
 slice  M5                             0.120 um pairs at a 5.40 um pitch
 slice  M5 over the banks              0.216 um pairs at a 2.70 um pitch
-slice  M6 (supply pins)               0.288 um pairs at a 10.80 um pitch
-top    M1, M2, M5, M6                 as the slice, M6 at a 5.40 um pitch
+slice  M6 (supply pins)               0.416 um pairs at a 5.40 um pitch
+top    M1, M2, M5                     as the slice
+top    M6                             0.288 um pairs at a 5.40 um pitch
 top    M7                             0.544 um pairs at a 2.16 um pitch
 =====  =============================  ===========================================
+
+Each pair holds a VDD and a VSS strap 0.096 um apart on M5 and M6 and
+0.536 um apart on M7. The top's M7 straps cross the slices whole, and V6
+arrays of 5 by 7 cuts at a 0.078 um pitch join them to every slice pin they
+cross, 1,425 arrays of each net over each slice. Release 1.0 had one 0.288 um
+M6 pair every 10.80 um, with 712 arrays of 4 by 7 cuts.
 
 The banks carry their supply on M4 bars 0.096 um tall and have no bars in
 their layouts. The vias from the banks' M5 straps therefore stand alone on
 M4, and their landings are drawn 0.092 um tall, because an M4 width that is
 an even multiple of 0.024 um breaks the design rules.
 
-A slice draws its current across the whole width of its straps. The drop
-at the top is judged with each slice's power shared over 24 columns of its
-straps, and the slice's own drop, computed with its pins held ideal, adds
-to the drop at its pins. Where a slice's current gathers at its centre
-column, as the sign-off command's analysis takes it, half of the drop lies
-in the slice's own M6 pins and half in the top's M7 straps. Run 029 tried
-M7 straps up to the densest that the design rules allow against that case.
-The best reached 1.93%, above the 1.90% goal, and took M7 from the south
-strip's routing, so the grid in the table above was kept.
+The top is fed where five rows 43.416 um apart (y = 21.708 to 195.372 um)
+cross its M7 straps, 1,070 points of each net. Every point lies on a strap of
+its own net (``flow/cfe_top/check_floorplan.py``).
+
+The sign-off command's drop analysis takes a slice's whole current at the
+middle of each of its M6 pins, that is in one column at the slice's centre,
+where the pins and the few M7 straps nearest the centre carry it. The drop
+figures of both revisions under that analysis are listed below (runs 032 and
+033), as VDD / VSS.
+
+=========================  ================  ================  =========
+Drop                       Base              Raised            Share
+=========================  ================  ================  =========
+Slice, its pins ideal      0.43% / 0.48%     0.45% / 0.49%     1.0%
+Top, from the feed points  1.18% / 1.19%     1.20% / 1.22%     2.0%
+=========================  ================  ================  =========
+
+At the worst slice the top's VDD drop of 8.26 mV divides into 4.67 mV along
+the slice's M6 pins, 0.26 mV in V6 and 3.33 mV in the top's M7 straps (run
+032, ``flow/cfe_top/ir_split.py``). Release 1.0 lost 10.22, 0.42 and 7.71 mV
+there and read 2.62%. Two pins of each net every 5.40 um halved both the pins'
+share and the straps', because the current enters twice as many straps
+through twice as many arrays. Narrow M7 straps added between the top's straps
+over the slices took only 0.03 points more and most of M7 over the slices, so
+they were not kept (run 032). A slice in silicon draws its current across the
+whole width of its straps. The project's distributed check (``make
+top-ir-distributed``) shares each slice's power over 24 columns of its straps
+and reads 0.11% at the slice pins, 0.59% with the slice's own drop, and 1.09%
+at the top's SRAMs at the base (run 032).
+
