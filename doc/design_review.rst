@@ -86,15 +86,13 @@ The table below lists the findings of the first review of the plan.
      - The base closes at 0.95% in a slice and 1.90% at the top at most, and
        the drop is also checked at the raised period's activity before
        freeze.
-     - slice: sign-off runs 018 (0.67% at the base) and 020 (0.69% at
-       the raised period). Top: the project's distributed drop check
-       (``make top-ir-distributed`` and its raised variant, run 022)
-       reads 1.09% at both periods. The sign-off analysis takes each
-       slice's power at its centre and reads 2.62%, listed in
-       ``signoff/pending`` as a limit of the command; version 1.6d of the
-       command read the same (run 024). Three changes of the top's M7
-       grid brought that analysis to 1.93% at best, above 1.90%, and
-       added south-strip overflow, so the grid stays (run 029).
+     - release 1.1: the slice reads 0.48% at the base (run 032) and
+       0.49% at the raised period, and the top 1.19% and 1.22% under the
+       sign-off analysis, which takes each slice's power at its centre
+       (run 033). Release 1.0's top read 2.62% there and stayed open (runs
+       024 and 029), until the slice's M6 pins were revised (run 032).
+       The project's distributed check (``make top-ir-distributed`` and
+       its raised variant) reads within the same goals (run 033).
    * - R7
      - About 4,500 scan flops and 25,500 other cells fill 61% of the first
        80 x 128 um slice.

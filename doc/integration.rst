@@ -32,11 +32,10 @@ equal to the base's at both levels (runs 020 and 021), so one SoC floorplan
 takes either revision. Only the clock frequency, the timing views and the
 ECO's cells differ.
 
-The slice is signed off in both revisions. The top level is not signed
-off: its sign-off runs end SIGNOFF OPEN on the static drop (section 5.3).
-Every measured figure below names the run that produced it. The top-level
-figures stand in tables of their own, because they may change until the
-top's sign-off closes.
+Release 1.1 signs off both levels in both revisions (run 033). Its grid
+differs from release 1.0's inside the slices only, where the supply pins
+are denser and wider (section 5.1). Every measured figure below names the
+run that produced it.
 
 2 Clocks
 ========
@@ -197,7 +196,9 @@ while the block has room.
 
 The block has one supply pair, VDD and VSS. Its grid ends on M7 straps
 0.544 um wide, which run north to south in VDD and VSS pairs at a 2.16 um
-pitch. The SoC grid must feed every M7 strap from rows that run east to
+pitch. They cross the slices whole and join each slice's supply pins, M6
+straps 0.416 um wide with two of each net every 5.4 um, through V6 arrays
+wherever they cross them. The SoC grid must feed every M7 strap from rows that run east to
 west above M7, no more than 50 um apart (the specification's, section 15).
 The drop analysis feeds the straps at points where the rows cross them,
 never along whole straps.
@@ -205,7 +206,7 @@ never along whole straps.
 The block is signed off with the feed points below, which
 ``flow/cfe_top/feed_points.py`` places where rows at the SoC grid's pitch
 cross the straps (``signoff/cfe_top.sources.toml``, checked against the
-rebuilt file in run 026).
+rebuilt file in run 033). Every point lies on a strap of its own net.
 
 =========  ==========================================  =============================
 Net        Rows (y, um)                                Points on each row
@@ -250,9 +251,9 @@ here is an estimate. The slice's figures are listed below.
 ==============================  ==================  ==================
 Figure                          Base                Raised
 ==============================  ==================  ==================
-Power at the workload           74.3 mW (018)       75.8 mW (020)
-Static drop, VSS / VDD          0.67% / 0.64%       0.69% / 0.66%
-                                (018)               (020)
+Power at the workload           74.3 mW (032)       75.8 mW (033)
+Static drop, VSS / VDD          0.48% / 0.43%       0.49% / 0.45%
+                                (032)               (033)
 ==============================  ==================  ==================
 
 The top level's figures, which include its four slices, are listed below.
@@ -260,24 +261,24 @@ The top level's figures, which include its four slices, are listed below.
 ==========================================  ==================  ==================
 Figure                                      Base                Raised
 ==========================================  ==================  ==================
-Power at the workload                       371.2 mW (024)      378.8 mW (021)
-Drop, sign-off analysis, VDD / VSS          2.62% / 2.48%       2.68% / 2.53%
-                                            (024, 031)          (030)
-Drop, distributed check, VDD / VSS          1.091% / 1.042%     1.09%, rail not
-                                            (026)               recorded (022)
-Drop at the slice pins, with the slice's    0.89% (022)         0.91% (022)
+Power at the workload                       370.7 mW (033)      378.2 mW (033)
+Drop, sign-off analysis, VDD / VSS          1.18% / 1.19%       1.20% / 1.22%
+                                            (032, 033)          (033)
+Drop, distributed check, VDD / VSS          1.086% / 1.039%     1.087% / 1.040%
+                                            (033)               (033)
+Drop at the slice pins, with the slice's    0.59% (033)         0.61% (033)
 own drop
 ==========================================  ==================  ==================
 
 The sign-off command's drop analysis takes each slice's power at one column
-in the slice's centre, so the two or three M7 straps there carry a whole
-slice's current. It reads over the top's 2.0%, and this limit of the
-command keeps the top's sign-off open. A slice draws its current across the
-whole width of its straps. The project's distributed check (``make
-top-ir-distributed``) uses the same solver, resistances and feed points with
-each slice's power shared over 24 columns of its straps, and reads within
-the 1.90% goal. It takes the top's own cells at 20% input activity rather
-than the workload's (run 022).
+in the slice's centre, so the slice's pins and the M7 straps nearest that
+column carry a whole slice's current. Release 1.0's slice pins lost half of
+the 2.62% that it read there, and release 1.1's read 1.18% (run 032). A
+slice draws its current across the whole width of its straps. The
+project's distributed check (``make top-ir-distributed``) uses the same
+solver, resistances and feed points with each slice's power shared over 24
+columns of its straps. It takes the top's own cells at 20% input activity
+rather than the workload's.
 
 6 Scan
 ======
@@ -291,19 +292,17 @@ listed below.
 ==================  ========  =====================================  ===================
 Chains              Clock     Flops per chain                        Pins (section 4.2)
 ==================  ========  =====================================  ===================
-0 to 47             clk       892 to 896 (run 022)                   over slice i for
+0 to 47             clk       892 to 896 (run 033)                   over slice i for
                                                                      chains 12i to 12i+11
-48 to 54            clk       not recorded for the frozen RTL        mid-north, beside clk
-55                  axi_clk   not recorded for the frozen RTL        with the AXI4-Lite
+48 to 54            clk       755 to 759 (run 033)                   mid-north, beside clk
+55                  axi_clk   89 (run 033)                           with the AXI4-Lite
                                                                      pins
 ==================  ========  =====================================  ===================
 
 The chains of slice i pass straight through the top level. The
 specification allows 1,000 flops a chain. The shift simulation of run 022
 passed through all 56 chains, with at most 896 flops on any of them, and was
-repeated in run 026. The records of the frozen RTL do not give the lengths of
-the top's own chains 48 to 55. Run 006, on an earlier top RTL, had 755 to
-759 flops on chains 48 to 54 and 89 on chain 55.
+repeated in runs 026 and 033.
 
 7 Timing
 ========
@@ -316,10 +315,10 @@ estimates. The slice's results are listed below.
 ==============================  ===================  ===================
 Figure                          Base                 Raised
 ==============================  ===================  ===================
-Setup slack, SS                 +67.4 ps (018)       +36.6 ps (020)
-Hold slack, FF                  +9.5 ps (018)        +9.5 ps (020)
-Sign-off verdict                SIGNOFF PASS (018,   SIGNOFF PASS (020,
-                                024, 026)            024, 026)
+Setup slack, SS                 +68.3 ps (032)       +37.4 ps (033)
+Hold slack, FF                  +10.1 ps (032)       +10.1 ps (033)
+Sign-off verdict                SIGNOFF PASS (032,   SIGNOFF PASS (033)
+                                033)
 ==============================  ===================  ===================
 
 The top level's results are listed below. Its slices are timed by their
@@ -329,24 +328,22 @@ is given beside them.
 ==============================  ===================  ===================
 Figure                          Base                 Raised
 ==============================  ===================  ===================
-Setup slack, SS / TT / FF       +46.8 / +174.2 /     +19.5 / +158.6 /
-                                +226.9 ps (019)      +211.4 ps (021)
-Hold slack, SS / TT / FF        +30.6 / +19.2 /      +30.6 / +19.2 /
-                                +12.3 ps (019)       +12.3 ps (021)
-Port register skew, SS, clk     14.6 ps (019)        not recorded
-Flat setup, SS / hold, FF       +32.51 / +9.49 ps    +5.77 / +9.49 ps
-                                (022)                (022)
-Sustained workload              98.3 per us (019)    101.38 per us (021)
-Sign-off verdict                SIGNOFF OPEN on the  SIGNOFF OPEN on the
-                                drop, 28 passed      drop, 30 passed
-                                (019, 024, 026)      (021, 024, 026)
+Setup slack, SS / TT / FF       +34.8 / +183.5 /     +16.3 / +168.1 /
+                                +245.8 ps (033)      +230.3 ps (033)
+Hold slack, SS / TT / FF        +31.4 / +20.5 /      +31.4 / +20.5 /
+                                +12.4 ps (033)       +12.4 ps (033)
+Port register skew, SS, clk     22.4 ps (033)        22.4 ps (033)
+Flat setup, SS / hold, FF       +43.03 / +10.06 ps   +12.21 / +10.11 ps
+                                (033)                (033)
+Sustained workload              98.3 per us (033)    101.38 per us (033)
+Sign-off verdict                SIGNOFF PASS (033)   SIGNOFF PASS (033)
 ==============================  ===================  ===================
 
 The workload figures are the factorizations per microsecond of the
 testbench's sustained workload, as the sign-off command recorded them for
-these runs in ``runs/signoff.csv``. The top also keeps one track of
+these runs in ``runs/signoff.csv``. The top also keeps 4 tracks of
 global-route overflow in its south strip, with a clean detailed route
-(runs 019 and 024).
+(run 032).
 
 8 Hand-off views
 ================

@@ -894,12 +894,12 @@ The top level's clock tree runs from clk down the channel between u_slice1 and
 u_slice2 into the south strip and balances the slices' insertion delay against
 the top's own flops.
 
-The routed slice of run 031 is pictured below, north up, with its six SRAMs
+The routed slice of run 033 is pictured below, north up, with its six SRAMs
 in orange and its standard cells in blue. The four input banks of the landing
 stand in the south-west corner, the two factor banks in the south-east, and
 the Gram array and the Cholesky engine fill the rest.
 
-.. image:: ../runs/031_slice_floorplan.png
+.. image:: ../runs/033_slice_floorplan.png
    :width: 480
    :alt: routed cfe_slice with its SRAMs
 

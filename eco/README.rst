@@ -73,15 +73,17 @@ Target                      Result
 ``eco-signoff``             both ECO configurations, one whole sign-off run after the other
 ==========================  ==============================================================
 
-The frozen base is built by make's own targets, ``make slice-final
-slice-views`` and then ``make top-final``. None of them reads a file of
+Plain ``make`` builds both revisions: the base by ``make slice-final
+slice-views`` and then ``make top-final``, and the raised revision by
+``make slice-eco top-eco``. None of the base's targets reads a file of
 this folder, and the targets above write only under ``build/eco``. The
 raised revision is made from the routed base by the round scripts alone.
 Every change to a layout is made in its round's script, and the steps after
 it (the stock flow's final report and extraction, the GDS merge, the views,
 the share and equivalence) read the round's database and write it out
-unchanged. Runs 024 and 026 rebuilt both revisions in this way from the
-committed files, with final netlists byte for byte those of run 022.
+unchanged. Runs 024, 026 and 031 rebuilt release 1.0's revisions in this
+way from the committed files, with final netlists byte for byte those of
+run 022, and run 033 rebuilt release 1.1's.
 
 4 Changed-cell share
 ====================
@@ -114,39 +116,38 @@ crossings check judges the paths between them.
 6 Results
 =========
 
-The table below gives each level's round at the raised period of 986.43 ps.
-The sign-off command's count comes from its frozen check against the base's
-final DEF, and the project's count from ``changed_cells.py``. Each figure
-names its run.
+The table below gives each level's round of release 1.1 at the raised
+period of 986.43 ps, on the base with the revised slice pins. The sign-off
+command's count comes from its frozen check against the base's final DEF,
+and the project's count from ``changed_cells.py``. Each figure names its
+run.
 
 =========  ========================  ========================  ======================  ===============  ======================  ========================
 Level      Round                     Sign-off command's count  Project's count         Share (4% at     Equivalence             Sign-off at 986.43 ps
                                                                                        most)
 =========  ========================  ========================  ======================  ===============  ======================  ========================
-cfe_slice  ``cfe_slice_round1.tcl``  22 of 45,188 placed       22: 17 added, 5         0.049% by the    proved, scan_en held    SIGNOFF PASS, 29 passed
-                                     cells: 17 added, 5        resized, none moved or  command, 0.05%   at 0 (020)              (020, 024, 026, 031);
-                                     resized, none moved or    removed (020)           by the                                   release PASS, 30 passed
-                                     removed, 40 nets                                  project's count                          (030)
-                                     rerouted (030)                                    (020)
-cfe_top    ``cfe_top_round1.tcl``    20: 1 added, 12 resized,  15: 1 added, 12         0.078% by the    proved with the         SIGNOFF OPEN, 30 passed,
-                                     7 moved, none removed,    resized, 2 moved, none  command, 0.06%   checker's rule against  open on the drop
-                                     39 nets rerouted (021,    removed (021)           by the           several clocks turned   analysis alone (021,
-                                     030)                                              project's count  off (021)               024, 026, 031); release
-                                                                                       (021)                                    FAIL on that analysis
-                                                                                                                                alone, 31 passed (030)
+cfe_slice  ``cfe_slice_round1.tcl``  9 of 45,624 placed        9: 8 added, 1 resized,  0.020% by the    proved, scan_en held    SIGNOFF PASS (033)
+                                     cells: 8 added, 1         none moved or removed   command and the  at 0 (033)
+                                     resized, none moved or    (033)                   project's count
+                                     removed, 18 nets                                  (033)
+                                     rerouted (033)
+cfe_top    ``cfe_top_round1.tcl``    131 added, none resized,  131 added, none         0.52% by both    proved with the         SIGNOFF PASS (033)
+                                     moved or removed, 255     resized, moved or       counts (033)     checker's rule against
+                                     nets rerouted (033)       removed (033)                            several clocks turned
+                                                                                                        off (033)
 =========  ========================  ========================  ======================  ===============  ======================  ========================
 
-The two counts of the top differ because the sign-off command also counts
-as moved the five resized cells that legalization placed anew, where
-``changed_cells.py`` lists a resized cell only once. Both levels stay below
-0.1% of their cells, against the 4% allowed. No cell was swapped to another
-threshold voltage at either level.
+The top's round added 131 hold buffers where release 1.0's added one and
+resized 12. Its base already met the raised period in the round's own
+timing (setup +5.7 ps, hold +12.5 ps), so the setup repair changed
+nothing. The hold repair found no violation either, but it pads the ends
+that meet hold by too little to cover coupling and variation, 129 of them
+on this base. Both levels stay far below the 4% allowed. No cell was
+swapped to another threshold voltage at either level.
+
+Release 1.0's rounds changed 22 cells of the slice (0.049%) and 20 of the
+top (0.078%) on release 1.0's bases (runs 020, 021 and 031).
 
 The equivalence proofs are the rounds' own (section 5). The sign-off
 command's own checks of the final netlist against the synthesized netlist
-and the RTL also passed in runs 020 and 021, since neither verdict lists
-them as open or not applicable. The top's verdict stays open
-only on the drop analysis's one-point slice power, which ``signoff/pending``
-lists as a limit of the command, and a release fails on it. The top level
-is not signed off, so its row holds the latest recorded runs and may change
-when the top is rebuilt.
+and the RTL also passed in run 033.

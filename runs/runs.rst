@@ -57,6 +57,10 @@ Run   Record                        Stage              Period (ps)  WNS (ps)    
 029   029_top_grid_attempts.rst     grid, drop         1,017.25     33.6        0.0        --          22        --     --          --
 030   030_release_bars_drc.rst      release, drc       1,017.25     46.8        0.0        12.3        --        0      --          --
 031   031_release_1_0.rst           sign-off, open     1,017.25     46.8        0.0        12.3        1         0      3,679       --
+032a  032_grid_revision.rst         sign-off, passed   1,017.25     68.3        0.0        10.1        0         0      7,648       --
+032b  032_grid_revision.rst         grid, drop         1,017.25     46.1        0.0        --          4         --     --          --
+032c  032_grid_revision.rst         grid, drop         1,017.25     39.8        0.0        --          12        --     --          --
+033   033_release_1_1.rst           sign-off, passed   1,017.25     34.8        0.0        12.4        4         0      3,602       --
 ====  ============================  =================  ===========  ==========  =========  ==========  ========  =====  ==========  ========
 
 Global placement ended each placement run at an overflow of 0.10, the
@@ -97,7 +101,12 @@ analysis; its row gives the densest one, attempt 3, at global route. Run
 030 applied the release bars to both revisions of both levels and ran
 more DRC seeds; its row gives the base top's release run. Run 031 is
 release 1.0, ``make signoff`` and ``make handoff`` from a clean checkout of
-commit 7fb71f1; its row gives the base top.
+commit 7fb71f1; its row gives the base top. Run 032 revised the supply grid:
+its rows give the slice with its new M6 supply pins, signed off whole,
+and the top at global route under each of the two grids tried, the second
+with gap straps over the slices. Run 033 is release 1.1, ``make signoff``
+from a clean checkout with the release bars and more DRC seeds; its row
+gives the base top.
 
 Run 015 is the flat timing check of both levels' routed bases. Its WNS is
 the setup slack between registers at SS and its hold the FF corner's,

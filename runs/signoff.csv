@@ -5,71 +5,71 @@ cfe_slice,bench_fill_subcarriers,363
 cfe_slice,bench_records_lost_in_resets,153
 cfe_slice,bench_steady_end_ns,20599.3
 cfe_slice,bench_steady_start_ns,4974.4
-cfe_slice,cell_area_um2,7616.55
+cfe_slice,cell_area_um2,7648.01
 cfe_slice,core_area_um2,16493.3
 cfe_slice,die_area_um2,17068.5
 cfe_slice,excepted_endpoints,0
 cfe_slice,exceptions,2
-cfe_slice,hold_slack_ns,0.009481
+cfe_slice,hold_slack_ns,0.010051
 cfe_slice,period_ns,1.01725
-cfe_slice,power_mw,74.3026
-cfe_slice,setup_slack_ns,0.067378
+cfe_slice,power_mw,74.2943
+cfe_slice,setup_slack_ns,0.068259
 cfe_slice,synth_cells,37502
 cfe_slice,timed_endpoints,45270
-cfe_slice,wire_length_um,243881
+cfe_slice,wire_length_um,245047
 cfe_slice-eco,bench_cycles,22785
 cfe_slice-eco,bench_factorizations_per_us,101.38
 cfe_slice-eco,bench_fill_subcarriers,363
 cfe_slice-eco,bench_records_lost_in_resets,153
 cfe_slice-eco,bench_steady_end_ns,19975.2
 cfe_slice-eco,bench_steady_start_ns,4823.6
-cfe_slice-eco,cell_area_um2,7617.93
-cfe_slice-eco,changed_cell_pct,0.0486855
+cfe_slice-eco,cell_area_um2,7648.62
+cfe_slice-eco,changed_cell_pct,0.0197265
 cfe_slice-eco,core_area_um2,16493.3
 cfe_slice-eco,die_area_um2,17068.5
 cfe_slice-eco,excepted_endpoints,0
 cfe_slice-eco,exceptions,2
-cfe_slice-eco,hold_slack_ns,0.009481
+cfe_slice-eco,hold_slack_ns,0.010051
 cfe_slice-eco,period_ns,0.98643
-cfe_slice-eco,power_mw,75.8495
-cfe_slice-eco,setup_slack_ns,0.036558
+cfe_slice-eco,power_mw,75.8403
+cfe_slice-eco,setup_slack_ns,0.037439
 cfe_slice-eco,synth_cells,37502
 cfe_slice-eco,timed_endpoints,45270
-cfe_slice-eco,wire_length_um,243912
+cfe_slice-eco,wire_length_um,245057
 cfe_top,bench_cycles,22785
 cfe_top,bench_factorizations_per_us,98.3
 cfe_top,bench_fill_subcarriers,363
 cfe_top,bench_records_lost_in_resets,153
 cfe_top,bench_steady_end_ns,20599.3
 cfe_top,bench_steady_start_ns,4974.4
-cfe_top,cell_area_um2,3678.85
+cfe_top,cell_area_um2,3602.13
 cfe_top,core_area_um2,99530.3
 cfe_top,die_area_um2,101000
 cfe_top,excepted_endpoints,0
 cfe_top,exceptions,2
-cfe_top,hold_slack_ns,0.012274
+cfe_top,hold_slack_ns,0.012389
 cfe_top,period_ns,1.01725
-cfe_top,power_mw,371.202
-cfe_top,setup_slack_ns,0.046829
-cfe_top,synth_cells,11999
+cfe_top,power_mw,370.658
+cfe_top,setup_slack_ns,0.034791
+cfe_top,synth_cells,11863
 cfe_top,timed_endpoints,27018
-cfe_top,wire_length_um,334391
+cfe_top,wire_length_um,327871
 cfe_top-eco,bench_cycles,22785
 cfe_top-eco,bench_factorizations_per_us,101.38
 cfe_top-eco,bench_fill_subcarriers,363
 cfe_top-eco,bench_records_lost_in_resets,153
 cfe_top-eco,bench_steady_end_ns,19975.2
 cfe_top-eco,bench_steady_start_ns,4823.6
-cfe_top-eco,cell_area_um2,3678.97
-cfe_top-eco,changed_cell_pct,0.0782932
+cfe_top-eco,cell_area_um2,3611.83
+cfe_top-eco,changed_cell_pct,0.518237
 cfe_top-eco,core_area_um2,99530.3
 cfe_top-eco,die_area_um2,101000
 cfe_top-eco,excepted_endpoints,0
 cfe_top-eco,exceptions,2
-cfe_top-eco,hold_slack_ns,0.012274
+cfe_top-eco,hold_slack_ns,0.012389
 cfe_top-eco,period_ns,0.98643
-cfe_top-eco,power_mw,378.798
-cfe_top-eco,setup_slack_ns,0.019454
-cfe_top-eco,synth_cells,11999
+cfe_top-eco,power_mw,378.237
+cfe_top-eco,setup_slack_ns,0.016299
+cfe_top-eco,synth_cells,11863
 cfe_top-eco,timed_endpoints,27018
-cfe_top-eco,wire_length_um,334407
+cfe_top-eco,wire_length_um,327949

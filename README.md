@@ -4,9 +4,9 @@
 
 # Irbid-CFE
 
-![Floorplan of the routed top level](runs/031_top_floorplan.png)
+![Floorplan of the routed top level](runs/033_top_floorplan.png)
 
-The routed top level of run 031, north up: the four hardened slices in light
+The routed top level of run 033, north up: the four hardened slices in light
 blue with 10 um channels between them, the south strip below them, the west
 column at the left, the top's standard cells in dark blue, and its SRAMs in
 orange (the six output banks in the strip and the noise RAM in the column).
@@ -24,55 +24,51 @@ the noise variance and returns the records in order. The design is in ASAP7,
 with 6 SRAM macros in each slice and 7 at the top, for 983.04 MHz and, after a
 timing ECO, 1,013.76 MHz.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 7fb71f1. Run 031 built it from a clean checkout
-with `make signoff` and `make handoff`. Run 030 applied the sign-off
-command's release bars to every level of both revisions, on layouts whose
-netlists and DEFs are byte for byte those of run 031 and whose GDS files
-differ only in their dates. The verdicts are listed below.
+Release 1.1 is the commit that brings this section. It keeps release
+1.0's RTL (freeze at commit 4288a47), testbench, function, outline, die,
+signal pins, macros and feed rows, and revises the supply grid inside the slices. Each slice's M6
+supply pins are now two 0.416 um straps of each net every 5.4 um, where
+release 1.0 had one 0.288 um strap every 10.8 um, and the top's V6 arrays
+grow with them. The sign-off command's drop analysis takes a slice's
+current at the middle of these pins, and half of release 1.0's 2.62% was
+lost along them. With the new pins the top reads 1.18% at the base and
+1.20% raised, within the 1.90% goal, and the slice 0.48% and 0.49%. The
+base was rebuilt from its scripts and the raised revision by its ECO round
+on the new base (run 032 for the grid, run 033 for the release).
 
-| Level and revision | `make signoff` (run 031) | `--release` (run 030) |
-|---|---|---|
-| cfe_slice, base 983.04 MHz | SIGNOFF PASS | SIGNOFF PASS |
-| cfe_slice, raised 1,013.76 MHz | SIGNOFF PASS | SIGNOFF PASS |
-| cfe_top, base 983.04 MHz | SIGNOFF OPEN: ir, goals | SIGNOFF FAIL: ir, goals |
-| cfe_top, raised 1,013.76 MHz | SIGNOFF OPEN: ir | SIGNOFF FAIL: ir |
+Run 033 builds this commit from a clean checkout with `make signoff`, and
+`make release` applies the release bars. In the working build every check
+of both levels passed at both periods, the drop at the top included, but
+for the record check, which compared the new figures with release 1.0's
+in `runs/signoff.csv`; those figures are now recorded anew.
 
-The slice is signed off at both periods, and a release passes it, the
-mutants check included without the slice port bench. The top is not signed
-off at either period, so neither is the design as a whole. Every check of
-the top passes except the static drop. The sign-off command's analysis takes
-each hardened slice's power at the middle of each of its supply pins, one
-column at the slice's centre, and reads 2.62% at the base and 2.68% at the
-raised period, against the top's 2.0% share and the base's 1.90% goal. Three
-changes of the top's M7 grid brought that case to 1.93% at best and cost
-south-strip routing, so the grid was kept (run 029). The rows stand in
-`signoff/pending` with reasons that start with `tool:`, and a release fails on
-them. The project's own check, which shares each slice's power over 24
-columns of its straps with the same solver (`make top-ir-distributed`), reads
-1.09% at both periods. This check stands in until the command can judge a
-slice that draws its current across its straps.
+The open items are listed below.
 
-The other open items are listed below.
-
-- One track of global-route overflow remains in the top's south strip. The
-  detailed route is clean (runs 024 and 031), and the grid changes of run 029
-  added overflow there rather than removing it.
-- DRC ran on samples of 10 um windows: the sign-off runs' own and three more
-  seeds at each level's base and one at each raised revision, none with a
-  marker (run 030). They covered 97 of the slice's 187 windows and 413 of the
-  top's 1,034, and no run covered a whole die.
-- Paths into the SRAMs, power and static drop rest on the SRAMs' typical-only
-  views, derated by 10% for timing, so they are estimates.
-- The hand-off views time the top's outputs 40 to 90 ps worse than sign-off,
-  because a number in the SDC cannot carry sign-off's credit for a shared
-  clock tree. Inputs agree within 9 ps (runs 028 and 031).
+- Four tracks of global-route overflow lie in the top's south strip, in the
+  band between the output banks and the slices, where release 1.0 had one.
+  The top's grid there is release 1.0's. The band moves with every change
+  of the top's placement, here the new slice's timing views, and the
+  detailed route is clean (runs 024 and 032).
+- DRC ran on samples of 10 um windows, none with a marker (runs 030 and
+  033). No run covered a whole die.
+- Paths into the SRAMs, power and static drop rest on the SRAMs'
+  typical-only views, derated by 10% for timing, so they are estimates.
+- The hand-off views time the top's outputs 40 to 90 ps worse than
+  sign-off, because a number in the SDC cannot carry sign-off's credit for
+  a shared clock tree (runs 028 and 033).
 - Eleven mutants survive, none reachable at the top-level ports (runs 023,
-  027 and 030), three of them on register structure with no checker. Weaknesses found in the RTL are listed for the next RTL change: the
-  engine's `stage_valid` chain repeats the decoded step in 9 flops, the scale
-  unit toggles on idle turns, and the input port's head-tag register has no
-  reset.
+  027 and 030), three of them on register structure with no checker.
+  Weaknesses found in the RTL are listed for the next RTL change: the
+  engine's `stage_valid` chain repeats the decoded step in 9 flops, the
+  scale unit toggles on idle turns, and the input port's head-tag register
+  has no reset.
+
+Release 1.0 stays buildable from its commit, 7fb71f1: clone the
+repository, check that commit out and run `make signoff` and `make
+handoff`, as run 031 did. At that commit plain `make` builds a pre-freeze
+trial of the slice rather than the release.
 
 The hand-off of each revision and level (`make handoff`, described below)
 holds the merged GDS, the LEF abstract, Liberty at SS, TT and FF, the final
@@ -82,44 +78,45 @@ sums. `doc/integration.rst` gives what the SoC must provide and what it gets.
 ## Status
 
 RTL freeze is declared at commit 4288a47. The slice has 37,502 cells after
-synthesis and the top 11,999 (the slices not counted). The slice outline is
+synthesis and the top 11,863 (the slices not counted). The slice outline is
 103.464 x 164.970 um, which gives 52.9% utilization at the floorplan, and the
 die is 465.264 x 217.080 um (2.14:1), with channels of 10.008 um between the
 slices. An RTL change after freeze needs a reason from a report, a review or
 a failing test, written in its commit.
 
 The table below compares the specification's targets with the measured
-results of run 031, made on commit 7fb71f1 with the RTL of commit
-4288a47. Figures marked est. rest on the SRAMs' typical-only views: every
-path into an SRAM, the power and the static drop.
+results of run 033's working build, whose flow and design files are those
+of this commit, with the RTL of commit 4288a47. Figures marked est. rest
+on the SRAMs' typical-only views: every path into an SRAM, the power and
+the static drop.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, sustained workload | 92 M/s at least | 98.3 factorizations per us base, 101.38 raised | 031 (bench `test=workload`) | met |
-| Slice setup / hold, base | 1,017.25 ps | +67.4 ps SS / +9.5 ps FF, paths into SRAMs est. | 031 | signed off |
-| Slice setup / hold, raised | 986.43 ps | +36.6 ps SS / +9.5 ps FF, paths into SRAMs est. | 031 | signed off |
-| Slice ECO changed cells | 4% at most | 0.049% (17 added, 5 resized) | 031 | met |
-| Top setup / hold, base | 1,017.25 ps | +46.8 ps SS / +12.3 ps FF, paths into SRAMs est. | 031 | met, sign-off open on drop |
-| Top setup / hold, raised | 986.43 ps | +19.5 ps SS / +12.3 ps FF, paths into SRAMs est. | 031 | met, sign-off open on drop |
-| Top ECO changed cells | 4% at most | 0.078% by the sign-off command (1 added, 12 resized, 7 moved), 0.06% by the project's count | 031 | met |
-| Flat timing, both levels | no negative slack | base +32.5 ps SS / +9.5 ps FF, raised +5.8 ps SS / +9.5 ps FF | 031 | met |
-| Slice cells | about 30,000 (60,000 at most) | 37,502 after synthesis, 45,171 placed | 031 | over the plan, within the limit |
-| Slice outline | 53% utilization at the start, 17,069 um2 at most | 103.464 x 164.970 um, 17,068.5 um2, 52.9% at the floorplan | 031 | met |
-| Die | near 2.2:1, 101,000 um2 at most | 465.264 x 217.080 um, 2.14:1, 100,999.5 um2 | 031 | met |
-| Channels between slices | 12 um at most | 10.008 um | 031 | met |
-| SLVT share per level | 35% at most | slice 6.4%, top 1.2% | 031 | met |
-| Scan chains | 1,000 flops at most | slice 12 chains of at most 896 flops; top 56 chains, 48 through the slices, 7 of at most 759 clk flops and 1 of 89 axi_clk flops | 031 | met |
-| Power at the workload, est. | none | slice 74.3 mW base, 75.8 mW raised; top with its slices 371.2 mW, 378.8 mW | 031 | estimate |
-| Static drop, slice, est. | 0.95% base, 1.0% share | 0.67% base, 0.69% raised | 031 | met |
-| Static drop, top, est. | 1.90% base, 2.0% share | sign-off analysis 2.62% base, 2.68% raised (slice power at one column); 1.93% with the best grid change; own distributed check 1.09% | 031, 029 | open (tool limit) |
-| DRC, both levels | no marker | none in any sampled window: 97 of the slice's 187, 413 of the top's 1,034 | 030 | met on the samples |
-| Global route overflow, top | none | 1 track in the south strip, none in the north margin | 031 | open |
-| Mutants caught | 85% all, 70% control | slice 28/30 and 16/20 at a release; top 27/30 and 18/20; 11 survivors traced | 030 | met |
-| Hand-off port timing | as signed off | inputs within 9 ps; outputs 40 to 90 ps worse from the views | 031 | outputs pessimistic |
+| Throughput, sustained workload | 92 M/s at least | 98.3 factorizations per us base, 101.38 raised | 033 (bench `test=workload`) | met |
+| Slice setup / hold, base | 1,017.25 ps | +68.3 ps SS / +10.1 ps FF, paths into SRAMs est. | 033 | signed off |
+| Slice setup / hold, raised | 986.43 ps | +37.4 ps SS / +10.1 ps FF, paths into SRAMs est. | 033 | signed off |
+| Slice ECO changed cells | 4% at most | 0.020% (8 added, 1 resized) | 033 | met |
+| Top setup / hold, base | 1,017.25 ps | +34.8 ps SS / +12.4 ps FF, paths into SRAMs est. | 033 | met |
+| Top setup / hold, raised | 986.43 ps | +16.3 ps SS / +12.4 ps FF, paths into SRAMs est. | 033 | met |
+| Top ECO changed cells | 4% at most | 0.52% (131 hold buffers added) | 033 | met |
+| Flat timing, both levels | no negative slack | base +43.0 ps SS / +10.1 ps FF, raised +12.2 ps SS / +10.1 ps FF | 033 | met |
+| Slice cells | about 30,000 (60,000 at most) | 37,502 after synthesis, 45,616 placed | 033 | over the plan, within the limit |
+| Slice outline | 53% utilization at the start, 17,069 um2 at most | 103.464 x 164.970 um, 17,068.5 um2, 52.9% at the floorplan | 033 | met |
+| Die | near 2.2:1, 101,000 um2 at most | 465.264 x 217.080 um, 2.14:1, 100,999.5 um2 | 033 | met |
+| Channels between slices | 12 um at most | 10.008 um | 033 | met |
+| SLVT share per level | 35% at most | slice 6.4% placed, top 0.9% at global placement | 033 | met |
+| Scan chains | 1,000 flops at most | slice 12 chains of at most 896 flops; top 56 chains, 48 through the slices, 7 of at most 759 clk flops and 1 of 89 axi_clk flops | 033 | met |
+| Power at the workload, est. | none | slice 74.3 mW base, 75.8 mW raised; top with its slices 370.7 mW, 378.2 mW | 033 | estimate |
+| Static drop, slice, est. | 0.95% base, 1.0% share | 0.48% base, 0.49% raised | 032, 033 | met |
+| Static drop, top, est. | 1.90% base, 2.0% share | sign-off analysis 1.19% base, 1.22% raised (VSS, the worse rail); own distributed check 1.09% base | 032, 033 | met |
+| DRC, both levels | no marker | none in any sampled window of the release 1.1 layouts: the sign-off runs' own windows and one more seed on each level at each revision | 033 | met on the samples |
+| Global route overflow, top | none | 4 tracks in the south strip, none in the north margin or over the slices | 032 | open |
+| Mutants caught | 85% all, 70% control | slice 28/30 and 16/20 at a release; top 27/30 and 18/20; 11 survivors traced | 030, 033 | met |
+| Hand-off port timing | as signed off | inputs within 9 ps; outputs 40 to 90 ps worse from the views (release 1.0, run 031) | 033 | outputs pessimistic |
 
-Runs 018 to 022 first reached these figures. Every later rebuild, on two
-machines (runs 024, 026, 030 and 031), gave byte-identical final netlists and
-the same verdicts. The runs table (`runs/runs.rst`) lists every run.
+Release 1.0's figures are those of run 031. Every rebuild of release 1.1
+from the committed files gave the same final netlists and DEFs (run 033).
+The runs table (`runs/runs.rst`) lists every run.
 
 ## Building
 
@@ -131,6 +128,7 @@ versions. The build writes into `build/`.
 
 | Command | What it does |
 |---|---|
+| `make` | the released design: both revisions of both levels to GDS |
 | `make ci` | the test command: lock, design and bench sign-off groups and mutants of both levels, the model's tests, the slice flow with its checks, equivalence and early sign-off, the top's checks and early sign-off, and the invariants behind the mutant survivors with each checker seen to fail (`tests/invariants`) |
 | `make slice-final`, `make top-final` | a level from RTL to GDS at the base period |
 | `make slice-eco`, `make top-eco` | the raised revision's ECO round on a level's routed base |
@@ -172,7 +170,7 @@ revisions, whose folders `HANDOFF_SIGNOFF_BASE` and
 `build/signoff/cfe_top-eco` by default). Inputs must agree within 15 ps.
 Outputs may read up to 100 ps worse as well, because sign-off credits the
 clock tree that the launching register shares with the reference register,
-which a number cannot carry. Runs 028 and 031 record the comparison.
+which a number cannot carry. Runs 028, 031 and 033 record the comparison.
 
 ## Documents
 
