@@ -381,9 +381,9 @@ fixes the revision's clock period.
 the hand-off SDC into a new timing session, under a netlist that only
 instantiates the block, with clocks propagated, and times every port at
 each corner in both modes. It then compares the top's port slack with the
-sign-off runs of both revisions. Inputs agree within 9 ps (run 028), the
-views reading up to 9 ps better, inside the check's 15 ps tolerance.
-Outputs read 40 to 90 ps worse from the views, because sign-off removes
+sign-off runs of both revisions. Inputs agree within 10.7 ps (run 033),
+inside the check's 15 ps tolerance, and the mean clock arrivals within
+3.6 ps. Outputs read 35 to 90 ps worse from the views, because sign-off removes
 the pessimism of the clock tree that the launching register shares with
 the port's reference register, and a number in the SDC cannot carry that
 credit. The views therefore err on the safe side at outputs, and the

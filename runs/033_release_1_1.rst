@@ -58,13 +58,80 @@ scan shift through the slice's 12 chains and the top's 56, the four-state
 reset runs, and the invariants with each checker failing on its broken
 copy. The top's chains 48 to 54 hold 755 to 759 flops and chain 55 89.
 
+Clean checkout
+--------------
+
+A fresh clone of commit 9137058, with an empty build folder and only PATH,
+HOME (an empty folder), FLOW_HOME, PDK_ROOT and PYTHON_EXE set, ran ``make
+signoff``, ``make handoff`` and ``make pictures`` in turn, pinned to 8 of
+the machine's 15 cores.
+
+=====================  =======  ====
+Command                Time     Exit
+=====================  =======  ====
+``make signoff``       6,029 s  0
+``make handoff``       230 s    0
+``make pictures``      6 s      0
+=====================  =======  ====
+
+``make signoff`` built both revisions with plain ``make`` and ran the
+sign-off command on the four configurations::
+
+    SIGNOFF PASS cfe_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cfe_top: 30 passed; not applicable: lock, frozen, antenna, faults
+    SIGNOFF PASS cfe_slice-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cfe_top-eco: 31 passed; not applicable: lock, antenna, faults
+
+``lock`` was not applicable in the clone, which has no specification
+limits beside it; the working build's runs passed it. The figures equal
+the working build's in the table above, and every own check passed again
+with the same figures. The final netlists and DEFs of both levels and
+both revisions equal the working build's byte for byte (SHA-256 prefixes
+of ``final.v``: slice 3b687384d4aad6fb, top 923dcdc3c61a194d, slice ECO
+7f6f673ecb95338c, top ECO 6d8defcdb89bef9e), and so do the GDS files
+(``flow/common/gds_hash.py``).
+
+Release bars
+------------
+
+``make release`` applied the release bars to the four configurations of
+the working build, whose layouts are those of the clone::
+
+    SIGNOFF PASS cfe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cfe_top: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS cfe_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS cfe_top-eco: 32 passed; not applicable: antenna, faults
+
+It took 6,251 s on 7 cores beside the DRC runs. Every check passed at
+every level of both revisions, the mutants check of the release bars and
+the lock check included.
+
+Hand-off
+--------
+
+``make handoff`` in the clone wrote the four hand-off folders, 272 MB for
+each revision, each with a manifest that names commit 9137058, and
+``sha256sum -c MANIFEST.sha256`` passed in each. ``make handoff-check``
+passed for both revisions: inputs within 10.7 ps of sign-off, outputs
+35.3 to 89.7 ps worse (within the check's 100 ps band, for the reason
+given in the integration notes), and the mean clock arrivals within 3.6
+ps.
+
+Pictures
+--------
+
+``make pictures`` in the clone drew the two floorplans of the new
+layouts. They equal ``runs/033_top_floorplan.png`` and
+``runs/033_slice_floorplan.png``, drawn from the working build, pixel for
+pixel.
+
 DRC
 ---
 
 One more seed ran on each level at each revision, each with ``signoff run
 signoff/NAME.toml --only drc --seed 4`` and an output folder of its own,
 and ``flow/common/drc_windows.py`` listed the windows of each run beside
-the sign-off run's own. The results are listed below.
+the clone's sign-off run. The results are listed below.
 
 ==============  =======  =======  ================  ===================  =========
 Configuration   Seed     Time     Windows, new      Verdict              Markers
@@ -74,8 +141,23 @@ cfe_slice       4        328 s    38, 26 new        PASS                 none
 cfe_slice_eco   none     --       38                PASS                 none
 cfe_slice_eco   4        295 s    38, 26 new        PASS                 none
 cfe_top         none     1,717 s  207               PASS                 none
+cfe_top         4        2,088 s  207, 94 new       PASS                 none
 cfe_top_eco     none     --       207               PASS                 none
+cfe_top_eco     4        2,321 s  207, 94 new       PASS                 none
 ==============  =======  =======  ================  ===================  =========
 
-The slice's runs covered 64 of its 187 windows at each revision. The top's
-seed runs were still running when this part of the record was written.
+The runs covered 64 of the slice's 187 windows and 301 of the top's 1,034
+at each revision. No judged marker was found. Each top run noted about
+198,000 markers of the 13 rules that stock blocks also break, which the
+check does not judge. The seeds draw by seed and die alone, so seed 4
+covered the same windows at both revisions.
+
+What is unchecked
+-----------------
+
+The DRC deck never drew 123 of the slice's windows or 733 of the top's on
+the release 1.1 layouts. The windows that release 1.0's seeds 1 to 3 drew
+were checked only on release 1.0's layouts, whose slices had other M6
+straps. The south strip keeps 4 tracks of global-route overflow (record
+032). Power, drop and the paths into the SRAMs rest on the SRAMs'
+typical-only views.

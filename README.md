@@ -26,10 +26,10 @@ timing ECO, 1,013.76 MHz.
 
 ## Release 1.1
 
-Release 1.1 is the commit that brings this section. It keeps release
-1.0's RTL (freeze at commit 4288a47), testbench, function, outline, die,
-signal pins, macros and feed rows, and revises the supply grid inside the slices. Each slice's M6
-supply pins are now two 0.416 um straps of each net every 5.4 um, where
+Release 1.1 is commit 9137058. It keeps release 1.0's RTL (freeze at
+commit 4288a47), testbench, function, outline, die, signal pins, macros
+and feed rows, and revises the supply grid inside the slices. Each slice's
+M6 supply pins are now two 0.416 um straps of each net every 5.4 um, where
 release 1.0 had one 0.288 um strap every 10.8 um, and the top's V6 arrays
 grow with them. The sign-off command's drop analysis takes a slice's
 current at the middle of these pins, and half of release 1.0's 2.62% was
@@ -38,11 +38,22 @@ lost along them. With the new pins the top reads 1.18% at the base and
 base was rebuilt from its scripts and the raised revision by its ECO round
 on the new base (run 032 for the grid, run 033 for the release).
 
-Run 033 builds this commit from a clean checkout with `make signoff`, and
-`make release` applies the release bars. In the working build every check
-of both levels passed at both periods, the drop at the top included, but
-for the record check, which compared the new figures with release 1.0's
-in `runs/signoff.csv`; those figures are now recorded anew.
+Run 033 built it from a clean checkout with `make signoff` and `make
+handoff`, and applied the sign-off command's release bars with `make
+release` to layouts whose netlists, DEFs and GDS files are byte for byte
+those of the clean build. The verdicts are listed below.
+
+| Level and revision | `make signoff` (run 033) | `make release` (run 033) |
+|---|---|---|
+| cfe_slice, base 983.04 MHz | SIGNOFF PASS | SIGNOFF PASS |
+| cfe_slice, raised 1,013.76 MHz | SIGNOFF PASS | SIGNOFF PASS |
+| cfe_top, base 983.04 MHz | SIGNOFF PASS | SIGNOFF PASS |
+| cfe_top, raised 1,013.76 MHz | SIGNOFF PASS | SIGNOFF PASS |
+
+Both levels are signed off at both periods, so the design is signed off
+as a whole in both revisions. No row of `signoff/pending` fails under the
+release bars; the one row left names the south strip's overflow, which
+the sign-off command does not judge.
 
 The open items are listed below.
 
@@ -55,7 +66,7 @@ The open items are listed below.
   033). No run covered a whole die.
 - Paths into the SRAMs, power and static drop rest on the SRAMs'
   typical-only views, derated by 10% for timing, so they are estimates.
-- The hand-off views time the top's outputs 40 to 90 ps worse than
+- The hand-off views time the top's outputs 35 to 90 ps worse than
   sign-off, because a number in the SDC cannot carry sign-off's credit for
   a shared clock tree (runs 028 and 033).
 - Eleven mutants survive, none reachable at the top-level ports (runs 023,
@@ -85,8 +96,8 @@ slices. An RTL change after freeze needs a reason from a report, a review or
 a failing test, written in its commit.
 
 The table below compares the specification's targets with the measured
-results of run 033's working build, whose flow and design files are those
-of this commit, with the RTL of commit 4288a47. Figures marked est. rest
+results of run 033, made on commit 9137058 with the RTL of commit
+4288a47. Figures marked est. rest
 on the SRAMs' typical-only views: every path into an SRAM, the power and
 the static drop.
 
@@ -96,8 +107,8 @@ the static drop.
 | Slice setup / hold, base | 1,017.25 ps | +68.3 ps SS / +10.1 ps FF, paths into SRAMs est. | 033 | signed off |
 | Slice setup / hold, raised | 986.43 ps | +37.4 ps SS / +10.1 ps FF, paths into SRAMs est. | 033 | signed off |
 | Slice ECO changed cells | 4% at most | 0.020% (8 added, 1 resized) | 033 | met |
-| Top setup / hold, base | 1,017.25 ps | +34.8 ps SS / +12.4 ps FF, paths into SRAMs est. | 033 | met |
-| Top setup / hold, raised | 986.43 ps | +16.3 ps SS / +12.4 ps FF, paths into SRAMs est. | 033 | met |
+| Top setup / hold, base | 1,017.25 ps | +34.8 ps SS / +12.4 ps FF, paths into SRAMs est. | 033 | signed off |
+| Top setup / hold, raised | 986.43 ps | +16.3 ps SS / +12.4 ps FF, paths into SRAMs est. | 033 | signed off |
 | Top ECO changed cells | 4% at most | 0.52% (131 hold buffers added) | 033 | met |
 | Flat timing, both levels | no negative slack | base +43.0 ps SS / +10.1 ps FF, raised +12.2 ps SS / +10.1 ps FF | 033 | met |
 | Slice cells | about 30,000 (60,000 at most) | 37,502 after synthesis, 45,616 placed | 033 | over the plan, within the limit |
@@ -112,7 +123,7 @@ the static drop.
 | DRC, both levels | no marker | none in any sampled window of the release 1.1 layouts: the sign-off runs' own windows and one more seed on each level at each revision | 033 | met on the samples |
 | Global route overflow, top | none | 4 tracks in the south strip, none in the north margin or over the slices | 032 | open |
 | Mutants caught | 85% all, 70% control | slice 28/30 and 16/20 at a release; top 27/30 and 18/20; 11 survivors traced | 030, 033 | met |
-| Hand-off port timing | as signed off | inputs within 9 ps; outputs 40 to 90 ps worse from the views (release 1.0, run 031) | 033 | outputs pessimistic |
+| Hand-off port timing | as signed off | inputs within 10.7 ps; outputs 35 to 90 ps worse from the views | 033 | outputs pessimistic |
 
 Release 1.0's figures are those of run 031. Every rebuild of release 1.1
 from the committed files gave the same final netlists and DEFs (run 033).
