@@ -152,6 +152,13 @@ at each revision. No judged marker was found. Each top run noted about
 check does not judge. The seeds draw by seed and die alone, so seed 4
 covered the same windows at both revisions.
 
+Continuous integration
+----------------------
+
+A fresh clone of commit bcb5849, which adds the records and the README to
+the release commit, ran ``.ci/run`` with an empty HOME on 7 cores beside
+the clean checkout's release bars and exited 0 after 1,094 seconds.
+
 What is unchecked
 -----------------
 
