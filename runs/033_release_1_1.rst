@@ -104,7 +104,9 @@ the working build, whose layouts are those of the clone::
 
 It took 6,251 s on 7 cores beside the DRC runs. Every check passed at
 every level of both revisions, the mutants check of the release bars and
-the lock check included.
+the lock check included. The clean checkout then ran ``make release``
+too, in 4,794 s on 8 cores, with the same four verdicts (28, 30, 29 and
+31 passed, ``lock`` not applicable there).
 
 Hand-off
 --------

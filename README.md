@@ -40,8 +40,8 @@ on the new base (run 032 for the grid, run 033 for the release).
 
 Run 033 built it from a clean checkout with `make signoff` and `make
 handoff`, and applied the sign-off command's release bars with `make
-release` to layouts whose netlists, DEFs and GDS files are byte for byte
-those of the clean build. The verdicts are listed below.
+release` both there and in the working build, whose netlists, DEFs and
+GDS files are byte for byte those of the clean build. The verdicts are listed below.
 
 | Level and revision | `make signoff` (run 033) | `make release` (run 033) |
 |---|---|---|
