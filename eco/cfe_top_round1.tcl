@@ -68,11 +68,15 @@ global_route -start_incremental
 set_dont_use $::env(ECO_DONT_USE)
 set_opt_config -keep_sizing_vt 1
 
-# Setup is repaired to 5 ps past the period and hold to zero, as in the
-# slice's round, since a larger margin would spend the changed-cell share
-# on ends that already pass.
+# Spare cells belong to the base layers and are never used by a repair.
+set_dont_touch [get_cells -quiet spare_*]
+
+# Setup is repaired to 5 ps past the period. At a hold margin of zero the
+# repair also pads ends that meet hold by a few picoseconds, which sign-off
+# does not ask for, so hold is repaired to 1 fs under zero and spends cells
+# only on ends that miss it at either corner.
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin -0.001
 
 # ---------------------------------------------------------------------------
 # Changed cells
