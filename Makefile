@@ -166,7 +166,8 @@ $(SLICE_BUILD)/floorplan.done: $(SLICE_BUILD)/floorplan.stamp
 # ---------------------------------------------------------------------------
 
 $(SLICE_BUILD)/global_place.stamp: $(SLICE_BUILD)/floorplan.done FORCE
-	@$(STAMP) $@ $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_FLOW_FILES) flow/common/scan_stitch.tcl
+	@$(STAMP) $@ $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_FLOW_FILES) flow/common/scan_stitch.tcl \
+	  flow/cfe_slice/post_global_place.tcl flow/common/spare_cells.tcl
 
 $(SLICE_BUILD)/global_place.done: $(SLICE_BUILD)/global_place.stamp
 	@$(call slice_orfs_steps,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(SLICE_BUILD)/global_place.log)

@@ -68,8 +68,9 @@ export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Chains are stitched by location once the first global placement has
-# put every flop in its region.
-export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+# put every flop in its region, and the spare groups follow on their grid.
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/post_global_place.tcl
+export SPARE_PITCH_UM        = 15
 export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_L
 
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(COMMON_FLOW_DIR)/repair_settings.tcl

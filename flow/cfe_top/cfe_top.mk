@@ -161,7 +161,7 @@ $(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/floorplan.stamp
 
 $(TOP_BUILD)/global_place.stamp: $(TOP_BUILD)/floorplan.done FORCE
 	$(STAMP) $@ $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW_FILES) flow/common/scan_stitch.tcl \
-	  flow/cfe_top/post_global_place.tcl
+	  flow/cfe_top/post_global_place.tcl flow/common/spare_cells.tcl
 
 $(TOP_BUILD)/global_place.done: $(TOP_BUILD)/global_place.stamp
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

@@ -66,8 +66,11 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# The top's own chains are stitched by location after global placement.
+# The top's own chains are stitched by location after global placement,
+# and the spare groups follow on their grid.
 export POST_GLOBAL_PLACE_TCL  = $(CFE_ROOT)/flow/cfe_top/post_global_place.tcl
+export SPARE_PITCH_UM         = 20
+export SPARE_KEEPOUT_UM       = 2
 export SCAN_CHAIN_MAX         = 1000
 
 # Setup repair once the cells are legal, before the tree
