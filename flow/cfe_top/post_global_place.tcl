@@ -29,7 +29,9 @@ source $::env(CFE_ROOT)/flow/common/scan_stitch.tcl
 # ---------------------------------------------------------------------------
 
 # None over the slices and their channels, and none in the band between the
-# output banks and the slices, whose routing is the strip's tightest.
+# output banks and the slices, whose routing is the strip's tightest. The
+# band's logic spills down between the banks' upper halves, so the band is
+# kept clear from the banks' mid-height up.
 set slices {}
 set banks  {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -54,7 +56,7 @@ set ::spare_pitch $::env(SPARE_PITCH_UM)
 set ::spare_exclude [list \
     [list [expr {$slice_x0 / double($dbu) - $keepout}] [expr {$slice_y0 / double($dbu) - $keepout}] \
           [expr {$slice_x1 / double($dbu) + $keepout}] [expr {$slice_y1 / double($dbu) + $keepout}]] \
-    [list [expr {$bank_x0 / double($dbu) - $keepout}] [expr {$bank_y1 / double($dbu)}] \
+    [list [expr {$bank_x0 / double($dbu) - $keepout}] [expr {($bank_y0 + $bank_y1) / 2.0 / $dbu}] \
           [expr {[$core xMax] / double($dbu)}] [expr {$slice_y0 / double($dbu)}]]]
 puts "post_global_place: spares kept out of $::spare_exclude"
 source $::env(CFE_ROOT)/flow/common/spare_cells.tcl
