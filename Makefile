@@ -363,6 +363,7 @@ $(SLICE_VIEWS)/views.done: $(SLICE_BUILD)/final.done flow/common/write_views.tcl
 # ===========================================================================
 
 include eco/eco.mk
+include eco/metal.mk
 include tests/flat/flat.mk
 include flow/cfe_top/ir.mk
 
