@@ -365,6 +365,7 @@ $(SLICE_VIEWS)/views.done: $(SLICE_BUILD)/final.done flow/common/write_views.tcl
 include eco/eco.mk
 include tests/flat/flat.mk
 include flow/cfe_top/ir.mk
+include flow/common/spares.mk
 
 # ===========================================================================
 # Hand-off to chip integration
@@ -387,7 +388,7 @@ SIGNOFF_CONFIGS := cfe_slice cfe_top cfe_slice_eco cfe_top_eco
 SIGNOFF_CHECKS  := slice-place-checks top-checks slice-eco-share top-eco-share \
                    flat-timing flat-timing-raised top-ir-distributed top-ir-distributed-raised \
                    scan-shift-slice scan-shift-top xprop-rtl xprop-slice xprop-top \
-                   invariants invariants-bad
+                   invariants invariants-bad spare-check
 
 # Flat timing of the raised revision reads both levels' ECO netlists and
 # parasitics.
