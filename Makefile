@@ -388,7 +388,7 @@ SIGNOFF_CONFIGS := cfe_slice cfe_top cfe_slice_eco cfe_top_eco
 SIGNOFF_CHECKS  := slice-place-checks top-checks slice-eco-share top-eco-share \
                    flat-timing flat-timing-raised top-ir-distributed top-ir-distributed-raised \
                    scan-shift-slice scan-shift-top xprop-rtl xprop-slice xprop-top \
-                   invariants invariants-bad spare-check
+                   invariants invariants-bad spare-check spare-check-bad
 
 # Flat timing of the raised revision reads both levels' ECO netlists and
 # parasitics.

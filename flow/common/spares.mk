@@ -3,6 +3,7 @@
 # ===========================================================================
 
 SPARE_CHECK   := flow/common/spare_check.py
+BREAK_SPARES  := $(PYTHON) tests/spares/break_spares.py
 SPARE_REPORTS := $(BUILD_DIR)/checks/spares
 
 # Groups that the 15 um grid gives in the slice and the 20 um grid over the
@@ -18,7 +19,7 @@ SPARE_TOP_RAISED   := $(ECO_TOP)/final.def
 SPARE_TOP_RAISED_LEFS := $(TECH_LEF_FILE) $(STD_LEF_FILES) $(call macro_lefs,$(TOP_SRAMS)) \
   $(ECO_TOP_SLICE_VIEWS)/cfe_slice.lef
 
-.PHONY: spare-check
+.PHONY: spare-check spare-check-bad
 
 # ---------------------------------------------------------------------------
 # Both revisions of both levels
@@ -44,4 +45,49 @@ spare-check:
 	  echo "spares of the raised top against its base"; \
 	  $(call spare_check,cfe_top_eco,$(SPARE_TOP_RAISED_LEFS),$(SPARE_TOP_RAISED),$(SPARE_TOP_GROUPS),--base $(SPARE_TOP_BASE)) \
 	    || status=1; \
+	  exit $$status
+
+# ---------------------------------------------------------------------------
+# Bad inputs
+# ---------------------------------------------------------------------------
+
+# Broken copies of the routed slice, each of which must fail on its own
+# item. It reads the routed layout, so continuous integration, which stops
+# after global placement, does not run it.
+SPARE_BAD        := $(SPARE_REPORTS)/bad
+SPARE_BAD_SOURCE := $(SPARE_SLICE_BASE)
+SPARE_SITE_DBU   := 54
+
+# $(call spare_bad,NAME,BREAK_OPTIONS,CHECK_OPTIONS,ITEM)
+spare_bad = $(BREAK_SPARES) --def $(SPARE_BAD_SOURCE) --out $(SPARE_BAD)/$(1).def $(2) >$(SPARE_BAD)/$(1).change \
+  || { echo "spare-check-bad: $(1) could not be made"; exit 1; }; \
+  if $(call spare_check_quiet,$(1),$(3)); then \
+    echo "spare-check-bad: $(1) ($$(cat $(SPARE_BAD)/$(1).change)) passes"; status=1; \
+  elif ! grep -q '^FAIL  $(4) ' $(SPARE_BAD)/$(1).txt; then \
+    echo "spare-check-bad: $(1) ($$(cat $(SPARE_BAD)/$(1).change)) fails, but not on $(4)"; status=1; \
+  else \
+    echo "$(1): $$(cat $(SPARE_BAD)/$(1).change), fails on $(4)"; \
+  fi
+
+# $(call spare_check_quiet,NAME,OPTIONS) checks NAME.def into NAME.txt
+spare_check_quiet = $(OPENROAD) -python -exit $(SPARE_CHECK) --level $(1) --lef $(SLICE_LEFS) \
+  --def $(SPARE_BAD)/$(1).def --groups $(SPARE_SLICE_GROUPS) $(2) >$(SPARE_BAD)/$(1).txt 2>&1
+
+# The last copy is the one with an output on a net, whose cell is named as
+# used, and must pass.
+spare-check-bad:
+	rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)
+	@status=0; \
+	  $(call spare_bad,removed,--cell spare_0_0_xor2_0 --remove,,group contents); \
+	  $(call spare_bad,input_moved,--cell spare_0_0_and2_0 --move-pin A,,tie nets); \
+	  $(call spare_bad,output_used,--cell spare_0_0_inv_0 --add-pin Y,,open outputs); \
+	  $(call spare_bad,moved,--cell spare_0_0_buf_0 --shift $(SPARE_SITE_DBU),--base $(SPARE_BAD_SOURCE),base); \
+	  $(call spare_bad,resized,--cell spare_0_0_and2_1 --master AND2x4_ASAP7_75t_R,,group contents); \
+	  $(call spare_bad,flop_on_scan,--cell spare_0_0_dff_0 --move-pin D --net 'scan_in[0]',,scan); \
+	  ln -s output_used.def $(SPARE_BAD)/output_used_named.def; \
+	  if $(call spare_check_quiet,output_used_named,--used spare_0_0_inv_0); then \
+	    echo "output_used_named: the same copy passes with spare_0_0_inv_0 named as used"; \
+	  else \
+	    echo "spare-check-bad: output_used_named fails with spare_0_0_inv_0 named as used"; status=1; \
+	  fi; \
 	  exit $$status
