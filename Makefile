@@ -427,7 +427,9 @@ signoff: all
 # Pictures
 # ===========================================================================
 
-# Floorplan pictures of both routed bases, with each region labelled
+# Floorplan pictures of both routed bases, with each region labelled and
+# the spare groups in red, and the top's south strip with the gcells that
+# overflowed at global route
 PICTURE_DIR := $(BUILD_DIR)/pictures
 
 .PHONY: pictures
@@ -437,10 +439,13 @@ pictures: $(TOP_BUILD)/final.done $(SLICE_WORK)/base/final.done flow/common/floo
 	  --blocks cfe_slice --srams $(TOP_SRAMS) --block-labels --width 1000 \
 	  --label "south strip@60,28" --label "west column@11,60@90" --label "noise RAM@11,170@90" \
 	  --label "channel@127,95@90" --label "channel@240.5,95@90" --label "channel@354,95@90" \
-	  --label "output banks@380,31" --out $(PICTURE_DIR)/cfe_top.png
+	  --label "output banks@380,31" --spares --out $(PICTURE_DIR)/cfe_top.png
 	$(PYTHON) flow/common/floorplan_picture.py --def $(SLICE_WORK)/base/final.def --lef $(SLICE_LEFS) \
 	  --srams $(SLICE_MACROS) --width 480 --label "landing banks@2,80" --label "factor banks@80,54" \
-	  --out $(PICTURE_DIR)/cfe_slice.png
+	  --spares --out $(PICTURE_DIR)/cfe_slice.png
+	$(PYTHON) flow/common/floorplan_picture.py --def $(TOP_BUILD)/final.def --lef $(TOP_LEFS) \
+	  --blocks cfe_slice --srams $(TOP_SRAMS) --spares --overflow $(TOP_LAST_CONGESTION) \
+	  --window 0,0,465.264,60 --width 1400 --out $(PICTURE_DIR)/cfe_top_congestion.png
 
 # ===========================================================================
 # Continuous integration

@@ -20,6 +20,8 @@ COLOURS = {
     "cell": "#3b5b8c",
     "block": "#b9d3ea",
     "sram": "#e8a33d",
+    "spare": "#d62728",
+    "overflow": "#c000c0",
     "edge": "#202020",
     "text": "#101010",
 }
@@ -74,12 +76,17 @@ def main():
     parser.add_argument("--label", action="append", default=[],
                         help="TEXT@X,Y in um, or TEXT@X,Y@90 to run upward (repeatable)")
     parser.add_argument("--block-labels", action="store_true", help="write each block's instance name on it")
+    parser.add_argument("--spares", action="store_true", help="draw spare cells (spare_*) and outline their groups")
+    parser.add_argument("--overflow", type=Path, help="router congestion report whose gcells are drawn")
+    parser.add_argument("--window", help="X0,Y0,X1,Y1 in um: draw this part of the die only")
     parser.add_argument("--width", type=int, default=1000, help="picture width in pixels")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
     die, components = read_def(args.def_path)
+    if args.window:
+        die = tuple(float(value) for value in args.window.split(","))
     scale = args.width / (die[2] - die[0])
     height = round((die[3] - die[1]) * scale)
 
@@ -90,6 +97,7 @@ def main():
             f"fill {COLOURS['die']} stroke {COLOURS['edge']} stroke-width 1",
             f"rectangle 0,0 {args.width - 1},{height - 1}", "stroke none"]
     blocks, srams, cells = [], [], 0
+    groups = {}
     for name, master, x, y, orient in components:
         if SKIP.match(master) or SKIP.match(name):
             continue
@@ -99,6 +107,10 @@ def main():
         if orient in ("R90", "R270", "MXR90", "MYR90", "W", "E", "FW", "FE"):
             width, depth = depth, width
         box = (x, y, x + width, y + depth)
+        if args.spares and name.startswith("spare_"):
+            group = groups.setdefault(re.match(r"spare_\d+_\d+", name).group(0), list(box))
+            group[:] = [min(group[0], box[0]), min(group[1], box[1]), max(group[2], box[2]), max(group[3], box[3])]
+            continue
         if master in args.blocks:
             blocks.append((name, box))
         elif master in args.srams:
@@ -115,6 +127,21 @@ def main():
             right, bottom = pixel(box[2], box[1])
             draw.append(f"fill {COLOURS[colour]} stroke {COLOURS['edge']} stroke-width 1 "
                         f"rectangle {left:.1f},{top:.1f} {right:.1f},{bottom:.1f} stroke none")
+    for box in groups.values():
+        left, top = pixel(box[0] - 0.5, box[3] + 0.5)
+        right, bottom = pixel(box[2] + 0.5, box[1] - 0.5)
+        draw.append(f"fill {COLOURS['spare']} stroke {COLOURS['edge']} stroke-width 1 "
+                    f"rectangle {left:.1f},{top:.1f} {max(right, left + 4):.1f},{max(bottom, top + 4):.1f} stroke none")
+    overflows = 0
+    if args.overflow:
+        text = args.overflow.read_text()
+        for found in re.finditer(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", text):
+            x0, y0, x1, y1 = (float(value) for value in found.groups())
+            left, top = pixel(x0, y1)
+            right, bottom = pixel(x1, y0)
+            draw.append(f"fill none stroke {COLOURS['overflow']} stroke-width 2 "
+                        f"rectangle {left - 4:.1f},{top - 4:.1f} {right + 4:.1f},{bottom + 4:.1f} stroke none")
+            overflows += 1
     font = max(11, args.width // 60)
     if not Path(FONT).exists():
         sys.exit(f"floorplan_picture.py: no font {FONT}")
@@ -139,7 +166,8 @@ def main():
         mvg = handle.name
     subprocess.run(["convert", f"mvg:{mvg}", "-colors", "32", f"PNG8:{args.out}"], check=True)
     Path(mvg).unlink()
-    print(f"{args.out}: {args.width} x {height} px, {len(blocks)} blocks, {len(srams)} SRAMs, {cells} cells")
+    print(f"{args.out}: {args.width} x {height} px, {len(blocks)} blocks, {len(srams)} SRAMs, {cells} cells, "
+          f"{len(groups)} spare groups, {overflows} overflowing gcells")
 
 
 if __name__ == "__main__":
