@@ -148,7 +148,7 @@ proc free_spares {block kind} {
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal]} continue
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getName] ne "${group}_tie"} { set free 0 }
+            if {$net eq "NULL" || [$net getName] ne "${group}_low"} { set free 0 }
         }
         if {$free} { lappend spares $inst }
     }

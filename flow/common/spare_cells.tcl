@@ -137,7 +137,7 @@ for {set column 0} {$column < $columns} {incr column} {
 
         # Cells side by side, the first half in the lower row
         set group spare_${column}_${tier}
-        set tie_net [odb::dbNet_create $block ${group}_tie]
+        set tie_net [odb::dbNet_create $block ${group}_low]
         set x $gx
         set y $gy
         set orient $lower

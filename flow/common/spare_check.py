@@ -178,9 +178,10 @@ class SpareCheck:
         faults = []
         sizes = {}
         for group in sorted(self.groups):
-            tie_name = f"{group}_tie"
+            tie_name = f"{group}_low"
+            tie_cell = f"{group}_tie"
             net = self.block.findNet(tie_name)
-            tie = self.spares.get(tie_name)
+            tie = self.spares.get(tie_cell)
             if net is None:
                 faults.append(f"{group} has no net {tie_name}")
                 continue
@@ -188,7 +189,7 @@ class SpareCheck:
 
             # Every input of the group's free cells on the net
             for name in sorted(members):
-                if name == tie_name or not self.is_free(name):
+                if name == tie_cell or not self.is_free(name):
                     continue
                 for iterm in signal_pins(self.spares[name]):
                     if iterm.isInputSignal() and net_name(iterm) != tie_name:
@@ -202,9 +203,9 @@ class SpareCheck:
                     drivers.append(pin_name(iterm))
                 elif owner not in members:
                     faults.append(f"{tie_name} reaches {pin_name(iterm)} outside the group")
-            if tie is None or drivers != [f"{tie_name}/L"]:
+            if tie is None or drivers != [f"{tie_cell}/L"]:
                 faults.append(f"{tie_name} is driven by {', '.join(drivers) or 'nothing'}, "
-                              f"not by {tie_name}/L alone")
+                              f"not by {tie_cell}/L alone")
             for bterm in net.getBTerms():
                 faults.append(f"{tie_name} reaches port {bterm.getName()}")
             sizes[len(net.getITerms())] = sizes.get(len(net.getITerms()), 0) + 1
