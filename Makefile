@@ -358,10 +358,11 @@ $(SLICE_VIEWS)/views.done: $(SLICE_BUILD)/final.done flow/common/write_views.tcl
 -include flow/cfe_top/cfe_top.mk
 
 # ===========================================================================
-# Raised revision and flat timing
+# Raised revision, release 1.3 and flat timing
 # ===========================================================================
 
 include eco/eco.mk
+include eco/head_tag.mk
 include tests/flat/flat.mk
 include flow/cfe_top/ir.mk
 
