@@ -313,6 +313,25 @@ First AXI4-Lite handshake                           p + 10         edge p + 10
 low for exactly 16 cycles, edge 16 of the assertion numbering is edge 0 of
 the release numbering.
 
+The input port's head-tag register (``head_tag_q``) holds the tag of the
+oldest buffered beat. Release 1.3 clears it with the rest of the top-level
+logic, and its values are listed below. The change is made in metal on
+release 1.2's routed database, while the RTL in ``rtl/`` stays release 1.2's
+and make applies the change to a copy of it (``eco/head_tag_reset.patch``).
+
+==================  ==========  ==================================  ==============================
+Register            Release     After edge p + 2 of the assertion   Next change
+==================  ==========  ==================================  ==============================
+``head_tag_q``      1.0 to 1.2  unchanged, unknown after power-up   first beat taken after release
+``head_tag_q``      1.3         0x0000                              first beat taken after release
+==================  ==========  ==================================  ==============================
+
+No port shows the register while the buffer is empty, because the
+distributor then takes no beat, issues no noise lookup and sends no column
+beat, although the lookup address and the column bus's tag are formed from
+it. Its value is checked inside the input port (testbench description,
+section 6).
+
 7.2 AXI4-Lite reset (axi_rst_n)
 -------------------------------
 

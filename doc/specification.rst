@@ -90,6 +90,15 @@ the slave closed completes normally: its noise RAM access is presented to the
 RAM on the clk edge at which the core reset clears the noise RAM port, and the
 RAM samples it on that edge.
 
+The input port's head-tag register (``head_tag_q``) holds the tag that the
+distributor compares and from which it forms the noise lookup address. Up to
+release 1.2 it has no reset and keeps the last tag while the buffer is empty.
+Release 1.3 clears it to 0 with the rest of the input port, on the edge that
+clears the buffer pointers, so that the order of assertion above holds for
+the whole port. This is release 1.3's only change of function. It is made in
+metal on release 1.2's routed top, and the RTL in ``rtl/`` stays release
+1.2's. The interface description, section "Reset timing", gives the edge.
+
 2.2 AXI4-Lite reset (axi_rst_n)
 -------------------------------
 

@@ -15,7 +15,8 @@ from its routed base database at 983.04 MHz and changed by timing ECO
 rounds, so the RTL, the function, the outline, the pins, the macros and the
 power grid of the base stay as they are. The base's own RTL and scripts are
 untouched, and make rebuilds the base before any round. No RTL or test
-change is needed for the raise, so this folder holds no patch.
+change is needed for the raise. The patch in this folder is release 1.3's
+change of function (section 7).
 
 A round is one script of OpenROAD commands. It reads the routed base with
 its extracted parasitics at the slow and the fast corner, reads the raised
@@ -151,3 +152,38 @@ top (0.078%) on release 1.0's bases (runs 020, 021 and 031).
 The equivalence proofs are the rounds' own (section 5). The sign-off
 command's own checks of the final netlist against the synthesized netlist
 and the RTL also passed in run 033.
+
+7 Release 1.3
+=============
+
+Release 1.3 clears the input port's head-tag register (``head_tag_q``) on
+the core reset (interface description, section 7.1), as a metal-only change
+of release 1.2's routed top. Release 1.2's RTL, testbench and scripts stay
+as they are, so make still rebuilds release 1.2's databases from them. The
+change of RTL and testbench is ``head_tag_reset.patch``, applied to a copy,
+and ``head_tag.mk`` holds its targets, listed below. They write only under
+``build/r13``.
+
+==========================  ==============================================================
+Target                      Result
+==========================  ==============================================================
+``r13-source``              ``rtl``, ``sram``, ``tb`` and ``tests/cases`` copied into
+                            ``build/r13/src`` and patched there. Every hunk must match its
+                            context exactly.
+``r13-synth``               the patched top synthesized as the top's own synthesis does
+                            (same call, settings, slice views and constraints) into
+                            ``build/r13/synth``, so that its registers keep release 1.2's
+                            names
+``r13-equivalence``         that netlist proved equal to the patched RTL, as the raised
+                            top is (section 5)
+``r13-head-tag``            the head-tag check on release 1.2's RTL and on the patched
+                            copy (testbench description, section 6)
+``ci-r13``                  the patched copy's lock, design and bench sign-off checks, then
+                            ``r13-head-tag``
+==========================  ==============================================================
+
+``signoff/cfe_top_r13.toml`` signs off release 1.3's base top. It names the
+patched copy's design description, ``designs/cfe_top_r13.json``, and the
+patched RTL's netlist, and freezes the base layers, pins, pin order,
+outline and clock tree against release 1.2's base top. The metal script
+and its layout under ``build/r13/cfe_top`` are not part of this folder yet.
