@@ -452,7 +452,7 @@ CI_SIGNOFF := $(BUILD_DIR)/signoff/ci
 
 .PHONY: ci ci-signoff ci-model ci-mutants ci-slice ci-top ci-invariants slice-early versions
 
-ci: ci-signoff ci-model ci-slice ci-top ci-mutants ci-invariants
+ci: ci-signoff ci-model ci-slice ci-top ci-mutants ci-invariants ci-r13
 
 # The top level's checks read the slice's views, which need the routed
 # slice, built by a make of its own as under signoff.

@@ -10,7 +10,7 @@ R13_PATCH  := eco/head_tag_reset.patch
 # Sources of the copy: the RTL, the memory models, the testbench and its data
 R13_COPIED := $(sort $(shell find rtl sram tb tests/cases -type f ! -name '*.pyc'))
 
-.PHONY: r13-source r13-synth r13-equivalence r13-head-tag
+.PHONY: r13-source r13-synth r13-equivalence r13-head-tag ci-r13
 
 r13-source:      $(R13_WORK)/source.done
 r13-synth:       $(R13_WORK)/synth.done
@@ -119,3 +119,12 @@ r13-head-tag: $(R13_WORK)/source.done
 	  echo "HEAD TAG CHECK FAIL"; \
 	fi; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+# The patched copy's testbench runs in a sign-off folder of its own.
+ci-r13: $(R13_WORK)/source.done
+	$(SIGNOFF) run signoff/cfe_top_r13.toml --only lock,design,bench --out $(CI_SIGNOFF)/cfe_top_r13
+	$(MAKE) --no-print-directory r13-head-tag
