@@ -1,3 +1,7 @@
+# ===========================================================================
+# head_tag_reset.patch : release 1.3 head-tag reset, RTL and testbench
+# ===========================================================================
+
 --- a/rtl/top/cfe_input_port.sv
 +++ b/rtl/top/cfe_input_port.sv
 @@ -49,9 +49,12 @@
