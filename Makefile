@@ -359,10 +359,11 @@ $(SLICE_VIEWS)/views.done: $(SLICE_BUILD)/final.done flow/common/write_views.tcl
 -include flow/cfe_top/cfe_top.mk
 
 # ===========================================================================
-# Raised revision and flat timing
+# Raised revision, release 1.3 and flat timing
 # ===========================================================================
 
 include eco/eco.mk
+include eco/head_tag.mk
 include eco/metal.mk
 include tests/flat/flat.mk
 include flow/cfe_top/ir.mk
@@ -459,7 +460,7 @@ CI_SIGNOFF := $(BUILD_DIR)/signoff/ci
 
 .PHONY: ci ci-signoff ci-model ci-mutants ci-slice ci-top ci-invariants slice-early versions
 
-ci: ci-signoff ci-model ci-slice ci-top ci-mutants ci-invariants
+ci: ci-signoff ci-model ci-slice ci-top ci-mutants ci-invariants ci-r13
 
 # The top level's checks read the slice's views, which need the routed
 # slice, built by a make of its own as under signoff.
