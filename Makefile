@@ -44,13 +44,17 @@ CHECK_FLOORPLAN := flow/common/check_floorplan.py
 PICTURE_SCRIPT  := flow/common/picture.tcl
 EXPORT_SCRIPT   := flow/common/export.tcl
 
-# The released design: both revisions of both levels to GDS. The top takes
-# the routed slice's views only if they stand when make reads the
-# makefiles (TOP_SLICE_VIEWS), so the slice is built by a make of its own.
+# The released design. Release 1.2 is both revisions of both levels to GDS
+# from rtl/ and the scripts, and release 1.3 is its top changed in metal
+# on each revision (eco/metal.mk). The top takes the routed slice's views
+# only if they stand when make reads the makefiles (TOP_SLICE_VIEWS), so
+# the slice is built by a make of its own.
 .PHONY: all FORCE
 all:
 	$(MAKE) --no-print-directory slice-final slice-views
 	$(MAKE) --no-print-directory top-final slice-eco top-eco
+	$(MAKE) --no-print-directory release-1.2-check r13-synth r13-equivalence top-metal top-metal-raised \
+	  metal-equivalence
 
 FORCE:
 
@@ -386,11 +390,14 @@ include flow/handoff/handoff.mk
 # before the top, and the project's own checks follow on the final
 # netlists. Every item runs even after another has failed, and the target
 # fails if any did.
-SIGNOFF_CONFIGS := cfe_slice cfe_top cfe_slice_eco cfe_top_eco
+SIGNOFF_CONFIGS := cfe_slice cfe_top cfe_slice_eco cfe_top_eco cfe_top_r13 cfe_top_r13_eco \
+                   cfe_top_r13_eco_share
 SIGNOFF_CHECKS  := slice-place-checks top-checks slice-eco-share top-eco-share \
                    flat-timing flat-timing-raised top-ir-distributed top-ir-distributed-raised \
                    scan-shift-slice scan-shift-top xprop-rtl xprop-slice xprop-top \
-                   invariants invariants-bad spare-check spare-check-bad
+                   invariants invariants-bad spare-check spare-check-bad \
+                   r13-head-tag spare-check-r13 flat-timing-r13 flat-timing-r13-raised \
+                   scan-shift-top-r13 xprop-top-r13
 
 # Flat timing of the raised revision reads both levels' ECO netlists and
 # parasitics.
@@ -398,6 +405,26 @@ flat-timing-raised:
 	$(MAKE) --no-print-directory flat-timing FLAT_PERIOD_PS=$(ECO_PERIOD) FLAT_OUT=$(BUILD_DIR)/flat_raised \
 	  FLAT_SLICE_NETLIST=$(ECO_SLICE_VIEWS)/cfe_slice.v FLAT_SLICE_SPEF_SS=$(ECO_SLICE_VIEWS)/cfe_slice.spef \
 	  FLAT_TOP_NETLIST=$(ECO_TOP)/final.v FLAT_TOP_SPEF_SS=$(ECO_TOP_SPEF)
+
+# Release 1.3's top in flat timing, scan shift and the four-state reset
+# simulation, with the slices of its revision
+flat-timing-r13:
+	$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(BUILD_DIR)/flat_r13 \
+	  FLAT_TOP_NETLIST=$(R13_TOP)/final.v FLAT_TOP_SPEF_SS=$(abspath $(R13_TOP)/results/asap7/cfe_top/r13/6_final.spef)
+
+flat-timing-r13-raised:
+	$(MAKE) --no-print-directory flat-timing FLAT_PERIOD_PS=$(ECO_PERIOD) FLAT_OUT=$(BUILD_DIR)/flat_r13_raised \
+	  FLAT_SLICE_NETLIST=$(ECO_SLICE_VIEWS)/cfe_slice.v FLAT_SLICE_SPEF_SS=$(ECO_SLICE_VIEWS)/cfe_slice.spef \
+	  FLAT_TOP_NETLIST=$(R13_TOP_ECO)/final.v \
+	  FLAT_TOP_SPEF_SS=$(abspath $(R13_TOP_ECO)/results/asap7/cfe_top/r13/6_final.spef)
+
+scan-shift-top-r13:
+	$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_NETLIST=$(R13_TOP)/final.v
+
+xprop-top-r13:
+	$(MAKE) --no-print-directory xprop-top XPROP_TOP_NETLIST=$(R13_TOP)/final.v
+
+.PHONY: flat-timing-r13 flat-timing-r13-raised scan-shift-top-r13 xprop-top-r13
 
 # make signoff builds the released design (all) and judges it. A release
 # applies the release bars to every configuration, which leave out the

@@ -113,7 +113,7 @@ while {[llength $pending]} {
         set inst [$iterm getInst]
         if {![is_repeater $inst]} continue
         set master [[$inst getMaster] getName]
-        lappend pending [[$inst findITerm Y] getNet] [expr {[string match INV* $master] ? $polarity : !$polarity}]
+        lappend pending [[$inst findITerm Y] getNet] [expr {[string match INV* $master] ? !$polarity : $polarity}]
     }
 }
 

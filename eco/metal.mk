@@ -11,7 +11,7 @@ R13_WORK      := $(BUILD_DIR)/r13
 R12_HASHES    := eco/release_1_2.sha256
 R12_FILES     := $(SLICE_WORK)/base/final $(ECO_SLICE)/final $(TOP_BUILD)/final $(ECO_TOP)/final
 
-.PHONY: release-1.2-hashes release-1.2-check top-metal top-metal-raised metal-signoff
+.PHONY: release-1.2-hashes release-1.2-check top-metal top-metal-raised
 
 # ---------------------------------------------------------------------------
 # Release 1.2's databases, checked against their record
@@ -99,4 +99,19 @@ $(R13_TOP)/metal.done: $(R13_WORK)/r12_check.done eco/head_tag_metal.tcl eco/cha
 
 $(R13_TOP_ECO)/metal.done: $(R13_WORK)/r12_check.done eco/head_tag_metal.tcl eco/changed_paths.tcl eco/held_wires.py
 	$(call metal_change,$(R13_TOP_ECO),$(ECO_TOP),$(ECO_TOP_DB),$(ECO_TOP_SPEF),$(ECO_TOP_SLOW_LIBS),$(ECO_TOP_FAST_LIBS),$(ECO_TOP_SLICE_VIEWS),$(ECO_PERIOD))
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Equivalence of each revision with the patched RTL
+# ---------------------------------------------------------------------------
+
+.PHONY: metal-equivalence
+metal-equivalence: $(R13_TOP)/equivalence.done $(R13_TOP_ECO)/equivalence.done
+
+$(R13_TOP)/equivalence.done: $(R13_TOP)/metal.done $(R13_WORK)/synth.done tools/equivalence.sh tools/remove_ports.py
+	$(call equivalence_two_clocks,cfe_top,$(abspath $(R13_RTL_FILES)),$(abspath $(R13_TOP)/final.v),$(R13_TOP)/equivalence,$(TOP_LIBS),$(R13_WORK)/synth/stages,clk axi_clk)
+	touch $@
+
+$(R13_TOP_ECO)/equivalence.done: $(R13_TOP_ECO)/metal.done $(R13_WORK)/synth.done tools/equivalence.sh tools/remove_ports.py
+	$(call equivalence_two_clocks,cfe_top,$(abspath $(R13_RTL_FILES)),$(abspath $(R13_TOP_ECO)/final.v),$(R13_TOP_ECO)/equivalence,$(ECO_TOP_SLOW_LIBS),$(R13_WORK)/synth/stages,clk axi_clk)
 	touch $@

@@ -91,3 +91,24 @@ spare-check-bad:
 	    echo "spare-check-bad: output_used_named fails with spare_0_0_inv_0 named as used"; status=1; \
 	  fi; \
 	  exit $$status
+
+# ---------------------------------------------------------------------------
+# Release 1.3: the spares that the metal change used
+# ---------------------------------------------------------------------------
+
+# Each revision is held to its release 1.2 database. The spares that the
+# metal change names in its record are exempt from the tie and open-output
+# rules and must keep their places; every other spare stays as it was.
+spare_used = $$(awk '$$2 ~ /^spare_/ {print $$2}' $(1) | sort -u)
+
+.PHONY: spare-check-r13
+spare-check-r13:
+	mkdir -p $(SPARE_REPORTS)
+	@status=0; \
+	  echo "spares of release 1.3's top against release 1.2's"; \
+	  $(call spare_check,cfe_top_r13,$(TOP_LEFS),$(R13_TOP)/final.def,$(SPARE_TOP_GROUPS), \
+	    --base $(SPARE_TOP_BASE) --used $(call spare_used,$(R13_TOP)/metal.txt)) || status=1; \
+	  echo "spares of release 1.3's raised top against release 1.2's"; \
+	  $(call spare_check,cfe_top_r13_eco,$(SPARE_TOP_RAISED_LEFS),$(R13_TOP_ECO)/final.def,$(SPARE_TOP_GROUPS), \
+	    --base $(SPARE_TOP_RAISED) --used $(call spare_used,$(R13_TOP_ECO)/metal.txt)) || status=1; \
+	  exit $$status
