@@ -225,3 +225,90 @@ of that case.
        the slice's M6 resource with no overflow, the slice read 0.48%, and
        the top 1.18% on VDD and 1.19% on VSS at the base; run 033 gives
        both revisions' sign-off runs.
+
+4 Spare cell and metal-only change review
+=========================================
+
+The plan's spare groups for release 1.2 and its first metal-only change for
+release 1.3 were read against the requirements, the project's RTL, flow
+settings and run records, the kit's LEF and Liberty and the sign-off
+command's notes. The plan was changed as each fix says. F1 was found in the
+raised top's round of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - The change edits rtl/top/cfe_input_port.sv in place. make from a
+       clean checkout then lays out a new base from the changed RTL, so
+       release 1.2's databases, the frozen start, exist nowhere, and the
+       metal script finds a register that already has its reset.
+     - high
+     - rtl/ and the scripts stay release 1.2's and make rebuilds its
+       databases. The RTL and test change is ``eco/head_tag_reset.patch``,
+       applied to a copy for synthesis, the testbench and equivalence.
+       make compares the rebuilt databases with ``eco/release_1_2.sha256``
+       before any metal script runs.
+     - run 037: the netlist, DEF and GDS hashes of release 1.2's four
+       databases recorded and matched by ``make release-1.2-check``; run
+       039: the same from a clean checkout of release 1.3.
+   * - S2
+     - The group held xp-strength masters that the layout's don't-use list
+       bars for poor pin access, and only two AND2. Clearing 16 bits took
+       eight groups, the farthest 40 to 50 um from the register.
+     - medium
+     - Groups of x1 and larger masters with four AND2x2, on a uniform grid
+       not sized for a known change.
+     - run 036: each spare's distance to its flop (4 to 22 um) and the
+       changed paths timed before and after at both periods (worst
+       +30.8 ps at 1,017.25 ps, +11.3 ps at 986.43 ps).
+   * - S3
+     - One TIELOx1 ties a whole group (37 pins), and about five groups with
+       their tie nets fell in the south strip's band that overflowed by 4
+       tracks. The band varies from 1 to 5 tracks with placement alone, so
+       a bar of "no more than 4" would pass or fail on placement.
+     - medium
+     - The counts are corrected, the band gets no group, and release 1.2
+       is judged on a clean detailed route with its global-route overflow
+       recorded against release 1.1's.
+     - run 035: the top's global route with the groups drawn on the
+       congestion map (5 tracks, 11 with the band's edge at the banks'
+       top) and a detailed route with no violation.
+   * - S4
+     - One configuration has one frozen start. Against release 1.2's raised
+       database, keeping logic fails on the new gates, and without logic
+       the share reads 0%. Against release 1.3's base, base_layers fails on
+       the raise's own buffers.
+     - medium
+     - The raised release 1.3 has two configurations: base layers, pins and
+       outline against release 1.2's raised top
+       (``signoff/cfe_top_r13_eco.toml``), and logic, clock tree and the 4%
+       goal against release 1.3's base
+       (``signoff/cfe_top_r13_eco_share.toml``). Both must pass.
+     - run 037: both configurations' whole sign-off runs.
+   * - S5
+     - The plan cleared head_tag_q with rst_n, a cycle ahead of the rest of
+       the input port. With beats 0 to 2 of a tag held and beat 3 offered
+       on the first edge that samples rst_n low, the distributor sees a tag
+       change and stages a beat to a slice that is reset only later.
+     - low
+     - head_tag_q clears on core_reset with the rest of the input port.
+     - bench run ``test=head_tag`` with its bound check
+       (``make r13-head-tag``): core resets at each beat offset, seen to
+       fail on release 1.2's RTL and on a copy cleared by rst_n, and
+       passing on the patched copy (run 036).
+   * - F1
+     - The raised top's round of release 1.1 added 131 hold buffers with a
+       hold margin of zero, while its own timing read +12.5 ps of hold and
+       sign-off +12.4 ps before and after.
+     - low
+     - The router's repair pads ends that meet hold narrowly unless the
+       margin is below zero. Both rounds repair hold to 1 fs under zero.
+     - run 034: the rounds on release 1.1's bases add 0 cells for 131
+       (top) and 8 (slice), and on release 1.2's bases 0 and 0.

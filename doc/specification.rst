@@ -977,3 +977,129 @@ top-ir-distributed``) shares each slice's power over 24 columns of its straps
 and reads 0.11% at the slice pins, 0.59% with the slice's own drop, and 1.09%
 at the top's SRAMs at the base (run 032).
 
+
+16 Spare cells and metal-only changes
+=====================================
+
+From release 1.2 on, both levels carry spare gates, so that a late change of
+function can be made in metal alone on the routed database of each revision.
+Every cell of that database then keeps its master and place, fill and taps
+included, and only wires, vias and the connections of spare cells change.
+
+16.1 Spare groups
+-----------------
+
+A spare group holds the 20 RVT cells listed below, all of masters that the
+layout allows (none of x1p or xp strength, whose pin access is poor). One
+TIELOx1 ties every signal input of the group, 37 pins, the flops' D and CLK
+included, on the group's own net. Outputs stay open, so a spare flop loads no
+clock net and no spare is in a scan chain.
+
+===============  =====  ==============================
+Master           Count  Inputs on the tie net
+===============  =====  ==============================
+AND2x2           4      8
+OR2x2            2      4
+NAND2x1          2      4
+NOR2x1           2      4
+INVx2            2      2
+BUFx4f           2      2
+XOR2x1           1      2
+AOI22x1          1      4
+OAI21x1          1      3
+DFFHQNx1         2      4 (D and CLK)
+TIELOx1          1      --
+===============  =====  ==============================
+
+A group is named ``spare_C_T`` by its column and tier on the grid, its cells
+``spare_C_T_KIND_I`` (for example ``spare_10_1_and2_3``), its tie cell
+``spare_C_T_tie`` and its tie net ``spare_C_T_low``.
+
+16.2 Grid
+---------
+
+The groups lie on a regular grid of tiles over each level's core, found by
+query after global placement and before detailed placement. Each tile that has
+room for a group in two adjacent rows, clear of the macros' row cut-outs and
+of the excluded regions, gets one group at the free point nearest its centre,
+and detailed placement then legalizes it. The grid is fixed before any change
+is designed, and no group is placed for a known change. The groups are laid
+after the scan stitch and are held as dont_touch, so repair, resizing,
+buffering, the clock tree and the timing ECO rounds leave them alone.
+
+The following table gives the grid of each level.
+
+=======  =====  ========================================================  =========================================================
+Level    Pitch  Covers                                                    Avoids
+=======  =====  ========================================================  =========================================================
+slice    15 um  the whole standard-cell area                              the SRAMs and their 2 um keep-outs
+top      20 um  the south strip, the west column and the north margin     the slices and their channels (the slice row grown by
+                                                                          2 um); the strip's band between the output banks and the
+                                                                          slices, from the banks' mid-height up
+=======  =====  ========================================================  =========================================================
+
+The band's logic spills down between the banks' upper halves, so the top's
+exclusion starts at the banks' mid-height. With the band's own edge at the
+banks' top, 86 groups were laid and global routing overflowed by 11 tracks in
+the band (run 035).
+
+16.3 Size
+---------
+
+The spares add one tie net a group. The sign-off command counts cells in the
+synthesized netlist, which holds no spares, so the cell ceilings, the
+starting utilization and the outline goal stand. The figures below are those
+of the routed release 1.2 databases (run 035). Utilization is the placed
+standard-cell area, fill and decap left out, over the area of the rows.
+
+=====  ======  =====  =========  ===================  ======================
+Level  Groups  Cells  Area       Share of cell area   Utilization
+=====  ======  =====  =========  ===================  ======================
+slice  71      1,420  162.5 um2  2.09%                54.5% to 55.6% of rows
+top    77      1,540  176.3 um2  4.69%                14.9% to 15.7% of rows
+=====  ======  =====  =========  ===================  ======================
+
+The slice gains 1.16 points of utilization, more than the one point that the
+plan allowed, because its grid gives 71 groups where about 70 were planned
+and its cells take 2.1% of the cell area. The top gains 0.73 points.
+
+16.4 Metal-only changes
+-----------------------
+
+A change of function after release 1.2 is made as follows.
+
+1. The change is written as RTL and testbench edits in a patch under
+   ``eco/``. rtl/, the flow scripts and release 1.2's netlists stay as they
+   are.
+2. make rebuilds release 1.2's four databases from rtl/ and the scripts and
+   compares their netlist, DEF and GDS hashes with release 1.2's record
+   (``eco/release_1_2.sha256``) before any metal script runs.
+3. make applies the patch to a copy and synthesizes it with the top's own
+   settings, so that the registers keep their names, and proves that netlist
+   equal to the patched RTL.
+4. A script of plain layout commands finds the changed registers, their
+   clock gates and the nets they need by query, connects the nearest free
+   spares of the masters needed, routes the changed nets alone with every
+   other net's wiring held fixed, and writes the database, DEF, GDS and
+   netlist. It adds, removes, moves and resizes no cell.
+5. Each revision is proved equal to the patched RTL, its wiring is compared
+   with release 1.2's (only the listed nets may differ), its spares are
+   checked against release 1.2's, and it is signed off with the base layers
+   frozen against its release 1.2 database.
+
+A spare flop used by a change takes the leaf net of its own clock nearest to
+it on its CLK pin. A gate behind a clock gate needs the gate's enable changed
+too, as in release 1.3.
+
+16.5 Release 1.3
+----------------
+
+Release 1.3 clears the input port's head-tag register (section 2.1) on
+core_reset. The register's 16 flops sit behind three clock gates that share
+one enable, and those gates clock nothing else. The change therefore gives
+each flop's D an AND2 with the inverted core reset and the gates' enable an
+OR2 with the core reset, 16 AND2 and one OR2 spare on each revision. The
+inverted and the true core reset are taken from the nearest copies in the
+reset's buffer tree. The flops with the least setup slack choose their AND2
+first, each the one that adds the least wire between its data's driver and
+the flop. The figures are in runs 036 and 037.

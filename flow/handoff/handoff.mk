@@ -2,7 +2,16 @@
 # handoff.mk : views for chip integration, included by the Makefile
 # ===========================================================================
 
-HANDOFF_DIR     := $(BUILD_DIR)/handoff
+# Release 1.3 is handed off by default. Release 1.2, whose slices it
+# shares, is handed off with HANDOFF_RELEASE=1.2 into a folder of its own.
+HANDOFF_RELEASE ?= 1.3
+ifeq ($(HANDOFF_RELEASE),1.3)
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+else ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_DIR := $(BUILD_DIR)/handoff_1.2
+else
+$(error HANDOFF_RELEASE is 1.2 or 1.3)
+endif
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_CHECK   := $(HANDOFF_DIR)/check
 HANDOFF_CORNERS := slow typical fast
@@ -11,8 +20,13 @@ HANDOFF_SCRIPTS := flow/handoff/clock_arrivals.tcl flow/handoff/handoff_sdc.py f
                    flow/handoff/manifest.py flow/common/write_views.tcl
 
 # Sign-off runs whose port slack the check compares with, one a revision
+ifeq ($(HANDOFF_RELEASE),1.3)
+HANDOFF_SIGNOFF_BASE   ?= $(BUILD_DIR)/signoff/cfe_top-r13
+HANDOFF_SIGNOFF_RAISED ?= $(BUILD_DIR)/signoff/cfe_top-r13-eco
+else
 HANDOFF_SIGNOFF_BASE   ?= $(BUILD_DIR)/signoff/cfe_top
 HANDOFF_SIGNOFF_RAISED ?= $(BUILD_DIR)/signoff/cfe_top-eco
+endif
 
 # Port slack from the hand-off views may differ from sign-off's by the
 # tolerance either way. An output may read worse by up to the band as
@@ -80,6 +94,20 @@ HANDOFF_raised_cfe_top_TYPICAL_LIBS := $(TYPICAL_STD_LIBS) $(call macro_libs,$(T
 HANDOFF_raised_cfe_top_FAST_LIBS    := $(ECO_TOP_FAST_LIBS)
 HANDOFF_raised_cfe_top_BLACK_BOXES  := $(TOP_SRAMS) $(SLICE_MACROS)
 HANDOFF_raised_cfe_top_BLOCKS       := cfe_slice=$(HANDOFF_DIR)/raised/cfe_slice/cfe_slice.gds
+
+# Release 1.3's top of each revision is release 1.2's changed in metal.
+ifeq ($(HANDOFF_RELEASE),1.3)
+HANDOFF_base_cfe_top_DONE      := $(R13_TOP)/metal.done
+HANDOFF_base_cfe_top_DB        := $(R13_TOP)/results/asap7/cfe_top/r13/6_final.odb
+HANDOFF_base_cfe_top_SPEF      := $(abspath $(R13_TOP)/results/asap7/cfe_top/r13/6_final.spef)
+HANDOFF_base_cfe_top_GDS       := $(R13_TOP)/final.gds
+HANDOFF_base_cfe_top_NETLIST   := $(R13_TOP)/final.v
+HANDOFF_raised_cfe_top_DONE    := $(R13_TOP_ECO)/metal.done
+HANDOFF_raised_cfe_top_DB      := $(R13_TOP_ECO)/results/asap7/cfe_top/r13/6_final.odb
+HANDOFF_raised_cfe_top_SPEF    := $(abspath $(R13_TOP_ECO)/results/asap7/cfe_top/r13/6_final.spef)
+HANDOFF_raised_cfe_top_GDS     := $(R13_TOP_ECO)/final.gds
+HANDOFF_raised_cfe_top_NETLIST := $(R13_TOP_ECO)/final.v
+endif
 
 HANDOFF_LEVELS := base/cfe_slice raised/cfe_slice base/cfe_top raised/cfe_top
 
@@ -195,9 +223,9 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_check_level,$(patsubst %
 
 # The top of each revision against the sign-off run of its layout
 HANDOFF_base_SIGNOFF   := $(HANDOFF_SIGNOFF_BASE)
-HANDOFF_base_LAYOUT    := $(TOP_BUILD)/final.def
+HANDOFF_base_LAYOUT    := $(HANDOFF_base_cfe_top_GDS:.gds=.def)
 HANDOFF_raised_SIGNOFF := $(HANDOFF_SIGNOFF_RAISED)
-HANDOFF_raised_LAYOUT  := $(ECO_TOP)/final.def
+HANDOFF_raised_LAYOUT  := $(HANDOFF_raised_cfe_top_GDS:.gds=.def)
 
 # $(call handoff_compare,REVISION)
 handoff_compare = echo "ports of the $(1) cfe_top against $(HANDOFF_$(1)_SIGNOFF)"; \
