@@ -485,9 +485,9 @@ pictures: $(TOP_BUILD)/final.done $(SLICE_WORK)/base/final.done flow/common/floo
 SIGNOFF    := signoff
 CI_SIGNOFF := $(BUILD_DIR)/signoff/ci
 
-.PHONY: ci ci-signoff ci-model ci-mutants ci-slice ci-top ci-invariants slice-early versions
+.PHONY: ci ci-signoff ci-model ci-mutants ci-slice ci-top ci-invariants ci-spares slice-early versions
 
-ci: ci-signoff ci-model ci-slice ci-top ci-mutants ci-invariants ci-r13
+ci: ci-signoff ci-model ci-slice ci-top ci-mutants ci-invariants ci-r13 ci-spares
 
 # The top level's checks read the slice's views, which need the routed
 # slice, built by a make of its own as under signoff.
@@ -513,6 +513,11 @@ ci-mutants: ci-signoff
 	$(SIGNOFF) run signoff/cfe_top.toml --only mutants --out $(CI_SIGNOFF)/cfe_top_mutants
 
 ci-slice: slice-checks slice-equivalence slice-early
+
+# The spare check on broken copies of the slice's global placement, which
+# already holds the groups
+ci-spares: $(SLICE_BUILD)/global_place.done
+	$(MAKE) --no-print-directory spare-check-bad SPARE_BAD_SOURCE=$(SLICE_BUILD)/global_place.def
 
 slice-early: $(SLICE_BUILD)/early.done
 

@@ -42,9 +42,24 @@ foreach query $::empty_queries {
 source $::env(CHECK_RC)
 estimate_parasitics -placement
 
+# Spare flops have D and CLK tied low on purpose and are never clocked, so
+# their clock pins are taken out of the unclocked list. A warning whose
+# list is then empty is dropped.
 with_output_to_variable setup_text { check_setup -verbose }
+set sections {}
 foreach line [split $setup_text \n] {
-    if {[string trim $line] ne ""} { lappend faults "check_setup: [string trim $line]" }
+    set line [string trim $line]
+    if {$line eq ""} continue
+    if {[string match "Warning:*" $line] || ![llength $sections]} {
+        lappend sections [list $line]
+        continue
+    }
+    if {[string match "*unclocked*" [lindex $sections end 0]] && [regexp {^spare_\d+_\d+_dff_\d+/CLK$} $line]} continue
+    lset sections end [concat [lindex $sections end] [list $line]]
+}
+foreach section $sections {
+    if {[string match "Warning:*" [lindex $section 0]] && [llength $section] == 1} continue
+    foreach line $section { lappend faults "check_setup: $line" }
 }
 
 # ---------------------------------------------------------------------------
