@@ -385,13 +385,30 @@ include flow/handoff/handoff.mk
 # Sign-off of every level
 # ===========================================================================
 
-# Both revisions of both levels are rebuilt to GDS, then the sign-off
-# command judges each configuration, one whole run at a time and the slice
-# before the top, and the project's own checks follow on the final
-# netlists. Every item runs even after another has failed, and the target
-# fails if any did.
-SIGNOFF_CONFIGS := cfe_slice cfe_top cfe_slice_eco cfe_top_eco cfe_top_r13 cfe_top_r13_eco \
-                   cfe_top_r13_eco_share
+# Both releases are rebuilt to GDS, then the sign-off command judges each
+# configuration and the project's own checks follow on the final netlists.
+# The slices' runs come first, since every top run reads their verdicts.
+# The runs go in waves of whole runs side by side, each on SIGNOFF_JOBS
+# cores and with its output in its own log: a top run takes up to about
+# 15 GB, and more than three big runs at once have run out of memory.
+# Every item runs even after another has failed, and the target fails if
+# any did.
+SIGNOFF_SLICES  := cfe_slice cfe_slice_eco
+SIGNOFF_TOPS_1  := cfe_top cfe_top_eco cfe_top_r13
+SIGNOFF_TOPS_2  := cfe_top_r13_eco cfe_top_r13_eco_share
+SIGNOFF_CONFIGS := $(SIGNOFF_SLICES) $(SIGNOFF_TOPS_1) $(SIGNOFF_TOPS_2)
+SIGNOFF_JOBS    := 5
+SIGNOFF_LOGS    := $(BUILD_DIR)/signoff_logs
+
+# $(call signoff_wave,CONFIGS,OPTIONS) runs the configurations side by side
+# and sets status to 1 if any fails.
+signoff_wave = mkdir -p $(SIGNOFF_LOGS); pids=""; \
+  for config in $(1); do \
+    $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(2) >$(SIGNOFF_LOGS)/$$config.log 2>&1 & \
+    pids="$$pids $$!"; \
+  done; \
+  for pid in $$pids; do wait $$pid || status=1; done; \
+  for config in $(1); do echo "== $$config"; grep -E '^(SIGNOFF|FAIL|ERROR)' $(SIGNOFF_LOGS)/$$config.log; done
 SIGNOFF_CHECKS  := slice-place-checks top-checks slice-eco-share top-eco-share \
                    flat-timing flat-timing-raised top-ir-distributed top-ir-distributed-raised \
                    scan-shift-slice scan-shift-top xprop-rtl xprop-slice xprop-top \
@@ -433,16 +450,16 @@ xprop-top-r13:
 .PHONY: signoff release flat-timing-raised
 release:
 	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml --release || status=1; \
-	done; \
+	$(call signoff_wave,$(SIGNOFF_SLICES),--release); \
+	$(call signoff_wave,$(SIGNOFF_TOPS_1),--release); \
+	$(call signoff_wave,$(SIGNOFF_TOPS_2),--release); \
 	exit $$status
 
 signoff: all
 	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml || status=1; \
-	done; \
+	$(call signoff_wave,$(SIGNOFF_SLICES)); \
+	$(call signoff_wave,$(SIGNOFF_TOPS_1)); \
+	$(call signoff_wave,$(SIGNOFF_TOPS_2)); \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check \
 	    SCAN_SLICE_NETLIST=$(SLICE_WORK)/base/final.v SCAN_TOP_NETLIST=$(BUILD_DIR)/cfe_top/base/final.v \
