@@ -34,8 +34,15 @@ ECO's cells differ.
 
 Release 1.1 signs off both levels in both revisions (run 033). Its grid
 differs from release 1.0's inside the slices only, where the supply pins
-are denser and wider (section 5.1). Every measured figure below names the
-run that produced it.
+are denser and wider (section 5.1). Release 1.2 keeps release 1.1's RTL,
+outline, pins, macros and grid and adds spare gates to both levels
+(section 9), and its two revisions are the base-layer databases of the
+block. Release 1.3 is release 1.2 with one change of function made in
+metal only: the input port's head-tag register is cleared by the core
+reset (interface description, section 7.1). Its base layers, pins,
+outline and slices are release 1.2's, so a SoC floorplan built for
+release 1.2 takes release 1.3 unchanged. Every measured figure below
+names the run that produced it.
 
 2 Clocks
 ========
@@ -392,3 +399,30 @@ check allows them up to 100 ps below sign-off.
 The SoC's own timing of these ports should use the hand-off views of the
 revision that it integrates. ``make signoff`` must run before ``make
 handoff-check``, which reads the sign-off runs from ``build/signoff``.
+
+9 Spare cells and metal changes
+===============================
+
+From release 1.2 on, both levels carry spare gates for late changes of
+function in metal only. Each group holds 20 RVT cells (four AND2x2, two
+each of OR2x2, NAND2x1, NOR2x1, INVx2, BUFx4f and DFFHQNx1, one each of
+XOR2x1, AOI22x1 and OAI21x1) and a TIELOx1 that ties every input. A slice
+holds 71 groups on a 15 um grid and the top 77 on a 20 um grid over the
+south strip, the west column and the north margin (specification, section
+16). The spare outputs are open and the spare flops' clock pins are tied
+low, so the spares load no clock and join no scan chain. They never
+switch, and their leakage is part of the power figures of section 5.3.
+
+A metal change reconnects spares and reroutes the changed nets on the
+routed database of each revision. Every cell keeps its master and place,
+fill and taps included, so only the metal and via masks change. The
+block's pins, outline and abstract stay as they are, but its netlist,
+SPEF and timing views are new, and the SoC takes the hand-off views of
+the release that it integrates. A flop used from a spare group takes the
+nearest leaf net of its own clock on its clock pin, so the clock tree's
+balance at the other registers stands.
+
+Release 1.3 used 16 AND2 and one OR2 from four groups of the top's south
+strip (run 036). Its hand-off (``make handoff``) holds release 1.2's
+slices and release 1.3's top for each revision. ``make handoff
+HANDOFF_RELEASE=1.2`` writes release 1.2's into ``build/handoff_1.2``.

@@ -117,56 +117,73 @@ crossings check judges the paths between them.
 6 Results
 =========
 
-The table below gives each level's round of release 1.1 at the raised
-period of 986.43 ps, on the base with the revised slice pins. The sign-off
-command's count comes from its frozen check against the base's final DEF,
-and the project's count from ``changed_cells.py``. Each figure names its
-run.
+The table below gives each level's round at the raised period of 986.43
+ps. Release 1.1's rounds ran on the base with the revised slice pins (run
+033), release 1.2's on the base with the spare groups (run 037). The
+sign-off command's count comes from its frozen check against the base's
+final DEF, and the project's count from ``changed_cells.py``.
 
-=========  ========================  ========================  ======================  ===============  ======================  ========================
-Level      Round                     Sign-off command's count  Project's count         Share (4% at     Equivalence             Sign-off at 986.43 ps
-                                                                                       most)
-=========  ========================  ========================  ======================  ===============  ======================  ========================
-cfe_slice  ``cfe_slice_round1.tcl``  9 of 45,624 placed        9: 8 added, 1 resized,  0.020% by the    proved, scan_en held    SIGNOFF PASS (033)
-                                     cells: 8 added, 1         none moved or removed   command and the  at 0 (033)
-                                     resized, none moved or    (033)                   project's count
-                                     removed, 18 nets                                  (033)
-                                     rerouted (033)
-cfe_top    ``cfe_top_round1.tcl``    131 added, none resized,  131 added, none         0.52% by both    proved with the         SIGNOFF PASS (033)
-                                     moved or removed, 255     resized, moved or       counts (033)     checker's rule against
-                                     nets rerouted (033)       removed (033)                            several clocks turned
-                                                                                                        off (033)
-=========  ========================  ========================  ======================  ===============  ======================  ========================
+=========  =======  ==========================  ======================  =============  ===============================
+Level      Release  Sign-off command's count    Project's count         Share (4% at   Sign-off at 986.43 ps
+                                                                        most)
+=========  =======  ==========================  ======================  =============  ===============================
+cfe_slice  1.1      9 of 45,624 placed cells:   8 added, 1 resized      0.020%         SIGNOFF PASS (033)
+                    8 added, 1 resized (033)    (033)
+cfe_top    1.1      131 added (033)             131 added (033)         0.52%          SIGNOFF PASS (033)
+cfe_slice  1.2      not measured: the DEF is    0 of 46,471 (037)       0.00%          every item passes but the
+                    the base's, byte for byte                                          frozen check and its goal
+                                                                                       (037)
+cfe_top    1.2      not measured, as above      0 of 26,373 (037)       0.00%          see run 037
+=========  =======  ==========================  ======================  =============  ===============================
 
-The top's round added 131 hold buffers where release 1.0's added one and
-resized 12. Its base already met the raised period in the round's own
-timing (setup +5.7 ps, hold +12.5 ps), so the setup repair changed
-nothing. The hold repair found no violation either, but it pads the ends
-that meet hold by too little to cover coupling and variation, 129 of them
-on this base. Both levels stay far below the 4% allowed. No cell was
-swapped to another threshold voltage at either level.
+Release 1.1's rounds padded ends that met hold (review finding F1, run
+034). The router's hold repair pads ends that meet hold by a few
+picoseconds when its margin is zero or above, so the 131 buffers of the
+top's round went to ends with positive slack at the fast corner on the
+base's extracted parasitics. Both rounds now repair hold to 1 fs under
+zero. On release 1.1's bases they then add 0 cells where they added 131
+and 8, and on release 1.2's bases they change nothing: both bases meet
+the raised period as they are. The raised databases of release 1.2 are
+therefore byte for byte their bases, and the sign-off command's frozen
+check stops on a start equal to the final layout. ``signoff/pending``
+lists that, with ``changed_cells.py`` standing in (run 037).
 
 Release 1.0's rounds changed 22 cells of the slice (0.049%) and 20 of the
 top (0.078%) on release 1.0's bases (runs 020, 021 and 031).
-
-The equivalence proofs are the rounds' own (section 5). The sign-off
-command's own checks of the final netlist against the synthesized netlist
-and the RTL also passed in run 033.
 
 7 Release 1.3
 =============
 
 Release 1.3 clears the input port's head-tag register (``head_tag_q``) on
 the core reset (interface description, section 7.1), as a metal-only change
-of release 1.2's routed top. Release 1.2's RTL, testbench and scripts stay
-as they are, so make still rebuilds release 1.2's databases from them. The
-change of RTL and testbench is ``head_tag_reset.patch``, applied to a copy,
-and ``head_tag.mk`` holds its targets, listed below. They write only under
-``build/r13``.
+of release 1.2's routed top at both revisions (specification, section 16).
+Release 1.2's RTL, testbench and scripts stay as they are, so make still
+rebuilds release 1.2's databases from them, and ``eco/release_1_2.sha256``
+holds their netlist, DEF and GDS hashes, written by ``make
+release-1.2-hashes``. The change of RTL and testbench is
+``head_tag_reset.patch``, applied to a copy. The files are listed below.
+
+============================  ==============================================================
+File                          Contents
+============================  ==============================================================
+``head_tag_reset.patch``      the RTL and testbench change, applied to a copy
+``head_tag.mk``               the patched copy, its synthesis and equivalence, and the
+                              head-tag check
+``release_1_2.sha256``        the hashes of release 1.2's four databases (generated)
+``head_tag_metal.tcl``        the metal change on one revision of release 1.2's top
+``changed_paths.tcl``         one corner's slack at the changed endpoints
+``held_wires.py``             the changed layout's wiring and cells against release 1.2's
+``metal.mk``                  the release 1.2 check, the metal change of both revisions and
+                              their equivalence
+============================  ==============================================================
+
+The targets write only under ``build/r13``.
 
 ==========================  ==============================================================
 Target                      Result
 ==========================  ==============================================================
+``release-1.2-check``       release 1.2's four databases rebuilt and compared with
+                            ``release_1_2.sha256``; every metal change waits for it
 ``r13-source``              ``rtl``, ``sram``, ``tb`` and ``tests/cases`` copied into
                             ``build/r13/src`` and patched there. Every hunk must match its
                             context exactly.
@@ -176,14 +193,41 @@ Target                      Result
                             names
 ``r13-equivalence``         that netlist proved equal to the patched RTL, as the raised
                             top is (section 5)
+``top-metal``,              the change on the base and the raised revision: the spares
+``top-metal-raised``        connected, the changed nets routed with every other net's wiring
+                            held fixed, the final report and GDS merge, the wiring check
+                            and the changed paths' slack before and after
+``metal-equivalence``       each changed netlist proved equal to the patched RTL
+``spare-check-r13``         each revision's spares against release 1.2's, the used ones
+                            named
 ``r13-head-tag``            the head-tag check on release 1.2's RTL and on the patched
                             copy (testbench description, section 6)
 ``ci-r13``                  the patched copy's lock, design and bench sign-off checks, then
                             ``r13-head-tag``
 ==========================  ==============================================================
 
-``signoff/cfe_top_r13.toml`` signs off release 1.3's base top. It names the
-patched copy's design description, ``designs/cfe_top_r13.json``, and the
-patched RTL's netlist, and freezes the base layers, pins, pin order,
-outline and clock tree against release 1.2's base top. The metal script
-and its layout under ``build/r13/cfe_top`` are not part of this folder yet.
+The metal script finds the register's flops, their clock gates and the
+core reset's buffer tree by query. The flops sit behind three clock gates
+that clock nothing else, so each flop's D gets an AND2 with the inverted
+core reset and the gates' shared enable an OR2 with the core reset. The
+flops with the least setup slack choose first, each the free AND2 that adds
+the least wire between its data's driver and the flop. Every net but the
+changed ones has its wiring marked fixed while the router runs, since the
+router moves the jogs of neighbouring nets under dont_touch (run 036).
+
+Three sign-off configurations judge release 1.3's top. All name the
+patched copy's design description and the patched RTL's synthesized
+netlist, so equivalence and the RTL check judge the new function.
+
+==================================  =========================================  ===========================================
+Configuration                       Layout and frozen start                    Frozen and goals
+==================================  =========================================  ===========================================
+``cfe_top_r13.toml``                base at 1,017.25 ps, against release       base layers, pins, pin order, outline,
+                                    1.2's base top                             clock tree; period and drop goals
+``cfe_top_r13_eco.toml``            raised at 986.43 ps, against release       base layers, pins, outline; period goal
+                                    1.2's raised top
+``cfe_top_r13_eco_share.toml``      raised at 986.43 ps, against release       ports, logic, clock tree, pins, pin
+                                    1.3's base top                             order, outline; period and 4% goals
+==================================  =========================================  ===========================================
+
+The slices are release 1.2's in both revisions.

@@ -61,6 +61,11 @@ Run   Record                        Stage              Period (ps)  WNS (ps)    
 032b  032_grid_revision.rst         grid, drop         1,017.25     46.1        0.0        --          4         --     --          --
 032c  032_grid_revision.rst         grid, drop         1,017.25     39.8        0.0        --          12        --     --          --
 033   033_release_1_1.rst           sign-off, passed   1,017.25     34.8        0.0        12.4        4         0      3,602       --
+034a  034_raise_hold_padding.rst    ECO round          986.43       5.7         0.0        12.5        --        --     --          0.52%
+034b  034_raise_hold_padding.rst    ECO round          986.43       5.7         0.0        12.5        --        --     --          0.00%
+035a  035_spare_cells.rst           routed             1,017.25     46.7        0.0        12.3        11        0      3,757       --
+035b  035_spare_cells.rst           routed             1,017.25     40.8        0.0        10.7        5         0      3,757       --
+036   036_metal_change.rst          metal change       986.43       11.3        0.0        67.1        --        0      3,757       --
 ====  ============================  =================  ===========  ==========  =========  ==========  ========  =====  ==========  ========
 
 Global placement ended each placement run at an overflow of 0.10, the
@@ -106,7 +111,13 @@ its rows give the slice with its new M6 supply pins, signed off whole,
 and the top at global route under each of the two grids tried, the second
 with gap straps over the slices. Run 033 is release 1.1, ``make signoff``
 from a clean checkout with the release bars and more DRC seeds; its row
-gives the base top.
+gives the base top. Run 034 is the top's timing ECO round on release
+1.1's base with a hold margin of zero (034a) and of 1 fs under zero (034b),
+with the round's own slack. Run 035 laid the spare groups of release 1.2:
+its rows give the top routed under the first grid (035a) and the second
+(035b), with the flow's own slack; area is the second layout's sign-off
+figure. Run 036 is release 1.3's metal change; its WNS and hold are those
+of the changed paths of the raised revision, and DRC the router's count.
 
 Run 015 is the flat timing check of both levels' routed bases. Its WNS is
 the setup slack between registers at SS and its hold the FF corner's,
