@@ -114,7 +114,27 @@ set_timing_derate -early -cell_delay 0.90 $srams
 set_timing_derate -late  -cell_delay 1.10 $srams
 
 write_sdc $out_dir/constraints.sdc
-check_setup -verbose > $out_dir/check_setup.txt
+# Spare flops have D and CLK tied low on purpose and are never clocked, so
+# their clock pins leave the unclocked list, and a warning whose list is
+# then empty is dropped.
+with_output_to_variable setup_text { check_setup -verbose }
+set sections {}
+foreach line [split $setup_text \n] {
+    set line [string trim $line]
+    if {$line eq ""} continue
+    if {[string match "Warning:*" $line] || ![llength $sections]} {
+        lappend sections [list $line]
+        continue
+    }
+    if {[string match "*unclocked*" [lindex $sections end 0]] && [regexp {(^|/)spare_\d+_\d+_dff_\d+/CLK$} $line]} continue
+    lset sections end [concat [lindex $sections end] [list $line]]
+}
+set handle [open $out_dir/check_setup.txt w]
+foreach section $sections {
+    if {[string match "Warning:*" [lindex $section 0]] && [llength $section] == 1} continue
+    puts $handle [join $section \n]
+}
+close $handle
 record constraints_s [elapsed]
 
 # ---------------------------------------------------------------------------
@@ -283,8 +303,13 @@ foreach check $::env(FLAT_CHECKS) {
 # register's clock pin. SRAMs are left out.
 set latencies [dict create]
 set unclocked 0
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
     if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {[regexp {(^|/)spare_\d+_\d+_dff_\d+/CLK$} [get_full_name $pin]]} {
+        incr spare_flops
+        continue
+    }
     set clocks [get_property $pin clocks]
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
@@ -296,6 +321,7 @@ foreach pin [all_registers -clock_pins] {
     dict lappend latencies $clock [region [get_full_name $pin]] [expr {($early + $late) / 2.0}]
 }
 record registers_without_one_clock $unclocked
+record spare_flops $spare_flops
 
 dict for {clock pairs} $latencies {
     set values [dict create]
