@@ -256,8 +256,10 @@ raised top's round of release 1.1.
        make compares the rebuilt databases with ``eco/release_1_2.sha256``
        before any metal script runs.
      - run 037: the netlist, DEF and GDS hashes of release 1.2's four
-       databases recorded and matched by ``make release-1.2-check``; run
-       039: the same from a clean checkout of release 1.3.
+       databases recorded, and matched by ``make release-1.2-check`` in a
+       clean clone's plain ``make``, whose release 1.3 databases were those
+       of the working build. ``make signoff`` from a clean checkout of
+       release 1.3 was not run.
    * - S2
      - The group held xp-strength masters that the layout's don't-use list
        bars for poor pin access, and only two AND2. Clearing 16 bits took

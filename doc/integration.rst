@@ -253,14 +253,15 @@ points is not part of it and must stay within the SoC's own budget.
 Power is computed by the sign-off command at the typical corner, on the
 activity of the testbench's sustained workload, with 4 mW counted for every
 SRAM. It rests on the SRAMs' typical views, so every power and drop figure
-here is an estimate. The slice's figures are listed below.
+here is an estimate. The slice's figures in releases 1.2 and 1.3, with the
+spare groups, are listed below.
 
 ==============================  ==================  ==================
 Figure                          Base                Raised
 ==============================  ==================  ==================
-Power at the workload           74.3 mW (032)       75.8 mW (033)
-Static drop, VSS / VDD          0.48% / 0.43%       0.49% / 0.45%
-                                (032)               (033)
+Power at the workload           74.2 mW (037)       75.8 mW (037)
+Static drop, VSS / VDD          0.47% / 0.45%       0.48% / 0.46%
+                                (037)               (037)
 ==============================  ==================  ==================
 
 The top level's figures, which include its four slices, are listed below.
@@ -268,12 +269,12 @@ The top level's figures, which include its four slices, are listed below.
 ==========================================  ==================  ==================
 Figure                                      Base                Raised
 ==========================================  ==================  ==================
-Power at the workload                       370.7 mW (033)      378.2 mW (033)
-Drop, sign-off analysis, VDD / VSS          1.18% / 1.19%       1.20% / 1.22%
-                                            (032, 033)          (033)
-Drop, distributed check, VDD / VSS          1.086% / 1.039%     1.087% / 1.040%
-                                            (033)               (033)
-Drop at the slice pins, with the slice's    0.59% (033)         0.61% (033)
+Power at the workload                       370.4 mW (037)      377.9 mW (037)
+Drop, sign-off analysis, VDD / VSS          1.18% / 1.19%       1.20% / 1.21% (037)
+                                            (037)
+Drop, distributed check, VDD / VSS          1.087% / 1.040%     1.087% / 1.040%
+                                            (037)               (037)
+Drop at the slice pins, with the slice's    0.58% (037)         0.60% (037)
 own drop
 ==========================================  ==================  ==================
 

@@ -133,7 +133,9 @@ cfe_top    1.1      131 added (033)             131 added (033)         0.52%   
 cfe_slice  1.2      not measured: the DEF is    0 of 46,471 (037)       0.00%          every item passes but the
                     the base's, byte for byte                                          frozen check and its goal
                                                                                        (037)
-cfe_top    1.2      not measured, as above      0 of 26,373 (037)       0.00%          see run 037
+cfe_top    1.2      not measured, as above      0 of 26,373 (037)       0.00%          every item passes but the
+                                                                                       frozen check, its goal and
+                                                                                       the slice's level (037)
 =========  =======  ==========================  ======================  =============  ===============================
 
 Release 1.1's rounds padded ends that met hold (review finding F1, run

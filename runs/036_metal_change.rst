@@ -81,7 +81,7 @@ spare with the least detour between the data's driver and the flop, gave
 Polarity. The first script traced the reset tree with the buffers, not the
 inverters, flipping polarity, and took the inverted reset for the OR2.
 Equivalence checking of the changed netlist against the patched RTL found
-it (``NOT-EQUIVALENT``, first at the slices' ``col_tag[14]``). With the
+it: the netlists differed, first at the slices' ``col_tag[14]``. With the
 trace corrected both revisions are proved equal to the patched RTL
 (``make metal-equivalence``).
 

@@ -63,9 +63,10 @@ Run   Record                        Stage              Period (ps)  WNS (ps)    
 033   033_release_1_1.rst           sign-off, passed   1,017.25     34.8        0.0        12.4        4         0      3,602       --
 034a  034_raise_hold_padding.rst    ECO round          986.43       5.7         0.0        12.5        --        --     --          0.52%
 034b  034_raise_hold_padding.rst    ECO round          986.43       5.7         0.0        12.5        --        --     --          0.00%
-035a  035_spare_cells.rst           routed             1,017.25     46.7        0.0        12.3        11        0      3,757       --
+035a  035_spare_cells.rst           routed             1,017.25     46.7        0.0        12.3        11        0      --          --
 035b  035_spare_cells.rst           routed             1,017.25     40.8        0.0        10.7        5         0      3,757       --
 036   036_metal_change.rst          metal change       986.43       11.3        0.0        67.1        --        0      3,757       --
+037   037_releases_1_2_1_3.rst      sign-off, passed   1,017.25     32.5        0.0        10.1        5         0      3,757       0.00%
 ====  ============================  =================  ===========  ==========  =========  ==========  ========  =====  ==========  ========
 
 Global placement ended each placement run at an overflow of 0.10, the
@@ -118,6 +119,9 @@ its rows give the top routed under the first grid (035a) and the second
 (035b), with the flow's own slack; area is the second layout's sign-off
 figure. Run 036 is release 1.3's metal change; its WNS and hold are those
 of the changed paths of the raised revision, and DRC the router's count.
+Run 037 signed off releases 1.2 and 1.3 in the working build; its row
+gives release 1.3's base top, and its changed share the raise of release
+1.2, measured by ``eco/changed_cells.py``.
 
 Run 015 is the flat timing check of both levels' routed bases. Its WNS is
 the setup slack between registers at SS and its hold the FF corner's,

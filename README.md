@@ -4,12 +4,13 @@
 
 # Irbid-CFE
 
-![Floorplan of the routed top level](runs/033_top_floorplan.png)
+![Floorplan of the routed top level](runs/035_top_floorplan.png)
 
-The routed top level of run 033, north up: the four hardened slices in light
-blue with 10 um channels between them, the south strip below them, the west
-column at the left, the top's standard cells in dark blue, and its SRAMs in
-orange (the six output banks in the strip and the noise RAM in the column).
+The routed top level of release 1.2 (run 035), north up: the four hardened
+slices in light blue with 10 um channels between them, the south strip below
+them, the west column at the left, the top's standard cells in dark blue,
+its SRAMs in orange (the six output banks in the strip and the noise RAM in
+the column), and its spare groups in red.
 `make pictures` draws it from the routed DEF.
 
 Irbid-CFE factors the noise-regularized 8x4 channel matrix of every subcarrier
@@ -24,62 +25,105 @@ the noise variance and returns the records in order. The design is in ASAP7,
 with 6 SRAM macros in each slice and 7 at the top, for 983.04 MHz and, after a
 timing ECO, 1,013.76 MHz.
 
-## Release 1.1
+## Releases
 
-Release 1.1 is commit 9137058. It keeps release 1.0's RTL (freeze at
-commit 4288a47), testbench, function, outline, die, signal pins, macros
-and feed rows, and revises the supply grid inside the slices. Each slice's
-M6 supply pins are now two 0.416 um straps of each net every 5.4 um, where
-release 1.0 had one 0.288 um strap every 10.8 um, and the top's V6 arrays
-grow with them. The sign-off command's drop analysis takes a slice's
-current at the middle of these pins, and half of release 1.0's 2.62% was
-lost along them. With the new pins the top reads 1.18% at the base and
-1.20% raised, within the 1.90% goal, and the slice 0.48% and 0.49%. The
-base was rebuilt from its scripts and the raised revision by its ECO round
-on the new base (run 032 for the grid, run 033 for the release).
+Each release is named by its commit and built from a clean checkout of
+that commit. The table below lists them with the sign-off command's
+verdicts; the sections below give what each one changed.
 
-Run 033 built it from a clean checkout with `make signoff` and `make
-handoff`, and applied the sign-off command's release bars with `make
-release` both there and in the working build, whose netlists, DEFs and
-GDS files are byte for byte those of the clean build. The verdicts are listed below.
+| Release | Commit | RTL | Base 983.04 MHz | Raised 1,013.76 MHz | How it is built |
+|---|---|---|---|---|---|
+| 1.0 | 7fb71f1 | freeze, commit 4288a47 | slice and top SIGNOFF PASS (run 031) | slice and top SIGNOFF PASS (run 031) | check out 7fb71f1, `make signoff` |
+| 1.1 | 9137058 | as 1.0 | slice and top SIGNOFF PASS (run 033) | slice and top SIGNOFF PASS (run 033) | check out 9137058, `make signoff` |
+| 1.2 | (this release commit, see below) | as 1.0 (`rtl/`) | slice and top SIGNOFF PASS (run 037) | slice and top not signed off: the frozen check cannot judge a raise that changed nothing (`tool:` rows) | any later commit, `make` builds it first |
+| 1.3 | (this release commit, see below) | `rtl/` with `eco/head_tag_reset.patch` | top SIGNOFF PASS (run 037) | top OPEN on the raised slice's verdict; every other item passes, frozen base layers included (run 037) | check out (this release commit, see below), `make signoff` |
 
-| Level and revision | `make signoff` (run 033) | `make release` (run 033) |
-|---|---|---|
-| cfe_slice, base 983.04 MHz | SIGNOFF PASS | SIGNOFF PASS |
-| cfe_slice, raised 1,013.76 MHz | SIGNOFF PASS | SIGNOFF PASS |
-| cfe_top, base 983.04 MHz | SIGNOFF PASS | SIGNOFF PASS |
-| cfe_top, raised 1,013.76 MHz | SIGNOFF PASS | SIGNOFF PASS |
+`rtl/` is release 1.2's RTL, which is release 1.0's. Release 1.3 carries
+`rtl/` with the patch in `eco/` applied to a copy under `build/r13/src`;
+its synthesis, testbench and equivalence read that copy. Plain `make`
+builds release 1.3: it builds release 1.2's four databases from `rtl/` and
+the scripts, checks them against `eco/release_1_2.sha256`, and then makes
+the metal change on both revisions of the top. At releases 1.0 and 1.1
+plain `make` builds a pre-freeze trial and both revisions respectively, as
+their own READMEs say.
 
-Both levels are signed off at both periods, so the design is signed off
-as a whole in both revisions. No row of `signoff/pending` fails under the
-release bars; the one row left names the south strip's overflow, which
-the sign-off command does not judge.
+## Release 1.2: spare cells
 
-The open items are listed below.
+Release 1.2 keeps release 1.1's RTL, function, outline, die, signal pins,
+macros, supply grid and feed points, and adds spare gate groups to both
+levels so that a late change of function can be made in metal only
+(specification, section 16). A group holds four AND2x2, two each of
+OR2x2, NAND2x1, NOR2x1, INVx2, BUFx4f and DFFHQNx1, one each of XOR2x1,
+AOI22x1 and OAI21x1, and a TIELOx1 that ties all 37 inputs; outputs stay
+open. A slice holds 71 groups on a 15 um grid, the top 77 on a 20 um grid
+over the south strip, the west column and the north margin, none over the
+slices, in the channels or in the strip's band between the output banks
+and the slices. They are laid after the scan stitch and left alone by
+repair and the clock tree (run 035).
 
-- Four tracks of global-route overflow lie in the top's south strip, in the
-  band between the output banks and the slices, where release 1.0 had one.
-  The top's grid there is release 1.0's. The band moves with every change
-  of the top's placement, here the new slice's timing views, and the
-  detailed route is clean (runs 024 and 032).
-- DRC ran on samples of 10 um windows, none with a marker (runs 030 and
-  033). No run covered a whole die.
+The timing ECO rounds no longer pad ends that already meet hold (review
+finding F1, run 034): on release 1.1's bases they now add 0 cells where
+they added 131 (top) and 8 (slice). On release 1.2's bases they change
+nothing, so each raised database is byte for byte its base. The sign-off
+command's frozen check then stops with "frozen.start is the final layout
+itself", and the raised configurations stay open on it; `signoff/pending`
+lists it with a `tool:` reason, and `eco/changed_cells.py` stands in (0
+cells changed, outline, pins, grid and macros unchanged). Every other item
+of both raised runs passes.
+
+## Release 1.3: head-tag reset in metal
+
+Release 1.3 clears the input port's head-tag register on core_reset, the
+first change of function made in metal only (specification, sections 2.1
+and 16.5; `eco/README.rst`, section 7). On each revision of release 1.2's
+top, 16 AND2 and one OR2 spare from four groups take the register's D
+inputs and its clock gates' enable; no cell is added, moved or resized,
+and every other net keeps its wiring (run 036). Each revision is proved
+equal to the patched RTL, and the testbench's head-tag check fails on
+release 1.2's RTL and passes on the patched copy. The changed paths keep
++30.8 ps at the base period and +11.3 ps raised (own timing).
+
+Run 037 judged both releases in the working build, with one whole
+sign-off run of each of the seven configurations. The raised slice is
+OPEN on the `tool:` rows above, and a top whose slice is OPEN stays OPEN
+in its level check, so the three raised top configurations are OPEN as
+well, with every other item passed. Release 1.3's base top is signed off,
+and release 1.2's base slice and base top are signed off. `make handoff`
+handed off release 1.3 at both revisions and its check passed.
+
+## Open items
+
+- The raised configurations of release 1.2 (`cfe_slice-eco`,
+  `cfe_top-eco`) are not signed off: their frozen check and the 4% goal
+  that it measures cannot run on a raise that changed nothing (`tool:`
+  rows in `signoff/pending`, run 037).
+- `make signoff` and `make release` were not run from a clean checkout of
+  release 1.3's commit in this session. A clean clone's plain `make`
+  rebuilt release 1.2 identical to its record and release 1.3 byte for
+  byte as the working build (run 037).
+- Five tracks of global-route overflow lie in the top's south strip, four
+  in the band between the output banks and the slices and one in the
+  strip's west half; release 1.1 had four. The detailed route is clean
+  (run 035).
+- DRC ran on samples of 10 um windows: 147 of the slice's 187 windows
+  over twelve seeds and the top's sign-off windows, none with a judged
+  marker; 40 slice windows were never drawn, and no extra seed ran on the
+  top (run 037).
+- The head-tag check reads the register inside the RTL, because no port
+  shows it while the input buffer is empty, so the sign-off benches do not
+  see the new reset and a mutant of it would survive them (run 036).
+- The slice's spares add 1.16 points of utilization, over the plan's one
+  point (specification, section 16.3).
 - Paths into the SRAMs, power and static drop rest on the SRAMs'
   typical-only views, derated by 10% for timing, so they are estimates.
 - The hand-off views time the top's outputs 35 to 90 ps worse than
   sign-off, because a number in the SDC cannot carry sign-off's credit for
   a shared clock tree (runs 028 and 033).
 - Eleven mutants survive, none reachable at the top-level ports (runs 023,
-  027 and 030), three of them on register structure with no checker.
-  Weaknesses found in the RTL are listed for the next RTL change: the
-  engine's `stage_valid` chain repeats the decoded step in 9 flops, the
-  scale unit toggles on idle turns, and the input port's head-tag register
-  has no reset.
-
-Release 1.0 stays buildable from its commit, 7fb71f1: clone the
-repository, check that commit out and run `make signoff` and `make
-handoff`, as run 031 did. At that commit plain `make` builds a pre-freeze
-trial of the slice rather than the release.
+  027 and 030), three of them on register structure with no checker. Two
+  RTL weaknesses remain listed for the next RTL change: the engine's
+  `stage_valid` chain repeats the decoded step in 9 flops, and the scale
+  unit toggles on idle turns.
 
 The hand-off of each revision and level (`make handoff`, described below)
 holds the merged GDS, the LEF abstract, Liberty at SS, TT and FF, the final
@@ -89,45 +133,46 @@ sums. `doc/integration.rst` gives what the SoC must provide and what it gets.
 ## Status
 
 RTL freeze is declared at commit 4288a47. The slice has 37,502 cells after
-synthesis and the top 11,863 (the slices not counted). The slice outline is
-103.464 x 164.970 um, which gives 52.9% utilization at the floorplan, and the
-die is 465.264 x 217.080 um (2.14:1), with channels of 10.008 um between the
-slices. An RTL change after freeze needs a reason from a report, a review or
-a failing test, written in its commit.
+synthesis and the top 11,912 in release 1.2 and 12,036 with release 1.3's
+patch (the slices not counted). The slice outline is 103.464 x 164.970 um,
+which gives 52.9% utilization at the floorplan, and the die is 465.264 x
+217.080 um (2.14:1), with channels of 10.008 um between the slices. An RTL
+change after freeze needs a reason from a report, a review or a failing
+test, written in its commit, and is made as an ECO from release 1.2 on.
 
 The table below compares the specification's targets with the measured
-results of run 033, made on commit 9137058 with the RTL of commit
-4288a47. Figures marked est. rest
-on the SRAMs' typical-only views: every path into an SRAM, the power and
-the static drop.
+results of run 037, made on commit (this release commit, see below). Figures marked est. rest on the
+SRAMs' typical-only views: every path into an SRAM, the power and the
+static drop.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, sustained workload | 92 M/s at least | 98.3 factorizations per us base, 101.38 raised | 033 (bench `test=workload`) | met |
-| Slice setup / hold, base | 1,017.25 ps | +68.3 ps SS / +10.1 ps FF, paths into SRAMs est. | 033 | signed off |
-| Slice setup / hold, raised | 986.43 ps | +37.4 ps SS / +10.1 ps FF, paths into SRAMs est. | 033 | signed off |
-| Slice ECO changed cells | 4% at most | 0.020% (8 added, 1 resized) | 033 | met |
-| Top setup / hold, base | 1,017.25 ps | +34.8 ps SS / +12.4 ps FF, paths into SRAMs est. | 033 | signed off |
-| Top setup / hold, raised | 986.43 ps | +16.3 ps SS / +12.4 ps FF, paths into SRAMs est. | 033 | signed off |
-| Top ECO changed cells | 4% at most | 0.52% (131 hold buffers added) | 033 | met |
-| Flat timing, both levels | no negative slack | base +43.0 ps SS / +10.1 ps FF, raised +12.2 ps SS / +10.1 ps FF | 033 | met |
-| Slice cells | about 30,000 (60,000 at most) | 37,502 after synthesis, 45,616 placed | 033 | over the plan, within the limit |
-| Slice outline | 53% utilization at the start, 17,069 um2 at most | 103.464 x 164.970 um, 17,068.5 um2, 52.9% at the floorplan | 033 | met |
-| Die | near 2.2:1, 101,000 um2 at most | 465.264 x 217.080 um, 2.14:1, 100,999.5 um2 | 033 | met |
-| Channels between slices | 12 um at most | 10.008 um | 033 | met |
-| SLVT share per level | 35% at most | slice 6.4% placed, top 0.9% at global placement | 033 | met |
-| Scan chains | 1,000 flops at most | slice 12 chains of at most 896 flops; top 56 chains, 48 through the slices, 7 of at most 759 clk flops and 1 of 89 axi_clk flops | 033 | met |
-| Power at the workload, est. | none | slice 74.3 mW base, 75.8 mW raised; top with its slices 370.7 mW, 378.2 mW | 033 | estimate |
-| Static drop, slice, est. | 0.95% base, 1.0% share | 0.48% base, 0.49% raised | 032, 033 | met |
-| Static drop, top, est. | 1.90% base, 2.0% share | sign-off analysis 1.19% base, 1.22% raised (VSS, the worse rail); own distributed check 1.09% base | 032, 033 | met |
-| DRC, both levels | no marker | none in any sampled window of the release 1.1 layouts: the sign-off runs' own windows and one more seed on each level at each revision | 033 | met on the samples |
-| Global route overflow, top | none | 4 tracks in the south strip, none in the north margin or over the slices | 032 | open |
-| Mutants caught | 85% all, 70% control | slice 28/30 and 16/20 at a release; top 27/30 and 18/20; 11 survivors traced | 030, 033 | met |
-| Hand-off port timing | as signed off | inputs within 10.7 ps; outputs 35 to 90 ps worse from the views | 033 | outputs pessimistic |
+| Throughput, sustained workload | 92 M/s at least | 98.3 factorizations per us base, 101.38 raised | 037 (bench `test=workload`) | met |
+| Slice setup / hold, base | 1,017.25 ps | +64.6 ps SS / +8.9 ps FF, paths into SRAMs est. | 037 | signed off |
+| Slice setup / hold, raised | 986.43 ps | +33.8 ps SS / +8.9 ps FF, paths into SRAMs est. | 037 | met; not signed off (frozen check, `tool:`) |
+| Slice ECO changed cells | 4% at most | 0 of 46,471 (`eco/changed_cells.py`) | 034, 037 | met by the own check |
+| Top setup / hold, base, 1.3 | 1,017.25 ps | +32.5 ps SS / +10.1 ps FF (1.2: +36.6 / +10.1), paths into SRAMs est. | 037 | signed off |
+| Top setup / hold, raised, 1.3 | 986.43 ps | +13.3 ps SS / +10.1 ps FF (1.2: +21.1 / +10.1), paths into SRAMs est. | 037 | met; OPEN on the raised slice's level check |
+| Top ECO changed cells | 4% at most | 0 of 26,373 (1.2, own check); 1.3 raised against 1.3 base: 0.00% by the sign-off command | 034, 037 | met |
+| Metal change, release 1.3 | base layers frozen | 0 cells changed, 43 nets rerouted, every other net's wiring held; changed paths +30.8 ps base, +11.3 ps raised (own timing) | 036, 037 | met |
+| Flat timing, both levels | no negative slack | base +61.0 ps SS / +10.0 ps FF between registers; 1.3 raised +30.2 / +10.0 | 037 | met |
+| Spare groups | section 16 of the specification | slice 71 groups, top 77; every input tied, every output open, none used by the raise | 035, 037 | met |
+| Slice cells | about 30,000 (60,000 at most) | 37,502 after synthesis, 46,471 placed with 1,420 spares | 037 | over the plan, within the limit |
+| Slice outline | 53% utilization at the start, 17,069 um2 at most | 103.464 x 164.970 um, 17,068.5 um2, 52.9% at the floorplan | 037 | met |
+| Die | near 2.2:1, 101,000 um2 at most | 465.264 x 217.080 um, 2.14:1, 100,999.5 um2 | 037 | met |
+| Channels between slices | 12 um at most | 10.008 um | 037 | met |
+| Scan chains | 1,000 flops at most | slice 12 chains of at most 896 flops; top 56 chains; no spare flop in a chain | 037 | met |
+| Power at the workload, est. | none | slice 74.2 mW base, 75.8 mW raised; top with its slices 370.4 mW base | 037 | estimate |
+| Static drop, slice, est. | 0.95% base, 1.0% share | 0.47% base, 0.48% raised (VSS) | 037 | met |
+| Static drop, top, est. | 1.90% base, 2.0% share | 1.19% base (VSS), own distributed check 1.09% | 037 | met |
+| DRC, both levels | no marker | none in any window drawn: 147 of the slice's 187 windows over 12 seeds; the top's sign-off windows at each configuration | 037 | met on the samples |
+| Global route overflow, top | none | 5 tracks in the south strip, none in the north margin or over the slices | 035 | open |
+| Mutants caught | 85% all, 70% control | top 27/30 and 18/20, patched copy the same; slice 28/30 and 16/20 | 037 | met |
+| Hand-off port timing | as signed off | release 1.3: inputs within 11.9 ps; outputs 38 to 86 ps worse from the views; arrivals within 6.1 ps | 037 | passed, outputs pessimistic |
 
-Release 1.0's figures are those of run 031. Every rebuild of release 1.1
-from the committed files gave the same final netlists and DEFs (run 033).
-The runs table (`runs/runs.rst`) lists every run.
+Every rebuild of release 1.2 from the committed files gave the same
+netlists, DEFs and GDS files (`eco/release_1_2.sha256`). The runs table
+(`runs/runs.rst`) lists every run.
 
 ## Building
 
@@ -139,21 +184,23 @@ versions. The build writes into `build/`.
 
 | Command | What it does |
 |---|---|
-| `make` | the released design: both revisions of both levels to GDS |
+| `make` | the released design: release 1.2's four databases, checked against `eco/release_1_2.sha256`, and release 1.3's top changed in metal on both revisions |
+| `make release-1.2-check` | release 1.2's four databases rebuilt and compared with their recorded hashes |
+| `make top-metal`, `make top-metal-raised` | release 1.3's metal change on one revision of release 1.2's top |
 | `make ci` | the test command: lock, design and bench sign-off groups and mutants of both levels, the model's tests, the slice flow with its checks, equivalence and early sign-off, the top's checks and early sign-off, and the invariants behind the mutant survivors with each checker seen to fail (`tests/invariants`) |
 | `make slice-final`, `make top-final` | a level from RTL to GDS at the base period |
 | `make slice-eco`, `make top-eco` | the raised revision's ECO round on a level's routed base |
-| `make signoff` | both revisions of both levels to GDS, then the sign-off command on each and the project's own checks, the distributed drop check among them |
+| `make signoff` | both releases built, then the sign-off command on all seven configurations in three waves and the project's own checks |
 | `make top-ir-distributed` | the top's static drop with each slice's power shared over its straps (`TOP_IR_PARTS=1` takes it whole) |
 | `make release` | the sign-off command's release bars on each level of both revisions, after `make signoff` |
 | `make pictures` | the labelled floorplan pictures of both routed bases |
-| `make handoff` | both revisions of both levels to GDS, then the views for chip integration and `make handoff-check` |
+| `make handoff` | both releases built, then release 1.3's views for chip integration (`HANDOFF_RELEASE=1.2` for release 1.2's) and `make handoff-check` |
 | `make handoff-check` | each hand-off read back from its folder alone and timed at every corner, the top's port slack compared with its sign-off runs |
 
 ## Hand-off
 
-`make handoff` writes one folder for each revision and level under
-`build/handoff` (`base/cfe_slice`, `base/cfe_top`, `raised/cfe_slice`,
+`make handoff` writes one folder for each revision and level of release
+1.3 under `build/handoff` (release 1.2's under `build/handoff_1.2`) (`base/cfe_slice`, `base/cfe_top`, `raised/cfe_slice`,
 `raised/cfe_top`) from the routed databases that the flow and the ECO
 rounds leave. Each folder holds the GDS, the LEF abstract, Liberty at the
 slow, typical and fast corner, the final netlist and SPEF, one SDC for each
@@ -178,7 +225,8 @@ propagated, and times every pin at each corner in both modes. It then
 compares the top's port slack with the sign-off runs of its two
 revisions, whose folders `HANDOFF_SIGNOFF_BASE` and
 `HANDOFF_SIGNOFF_RAISED` name (`build/signoff/cfe_top` and
-`build/signoff/cfe_top-eco` by default). Inputs must agree within 15 ps.
+`build/signoff/cfe_top-eco` for release 1.2, and `cfe_top-r13` and
+`cfe_top-r13-eco` for release 1.3, the default). Inputs must agree within 15 ps.
 Outputs may read up to 100 ps worse as well, because sign-off credits the
 clock tree that the launching register shares with the reference register,
 which a number cannot carry. Runs 028, 031 and 033 record the comparison.
@@ -187,9 +235,10 @@ which a number cannot carry. Runs 028, 031 and 033 record the comparison.
 
 | Document | Contents |
 |---|---|
-| `doc/specification.rst` | function, formats, arithmetic, architecture, timing, floorplan and grid |
+| `doc/specification.rst` | function, formats, arithmetic, architecture, timing, floorplan, grid, spare cells and metal-only changes |
 | `doc/interface.rst` | ports, registers, reset timing and collisions, to verify from |
 | `doc/integration.rst` | clocks, resets, port budgets, power, scan and the hand-off views of both revisions, for chip integration |
 | `doc/design_review.rst` | plan review findings and the test or run covering each |
 | `runs/runs.rst` | the runs table and a record of each run |
+| `eco/README.rst` | the timing ECO of the raised revision and release 1.3's metal change |
 | `tools/README.rst` | the tools, their versions and the step each runs |
