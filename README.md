@@ -28,15 +28,16 @@ timing ECO, 1,013.76 MHz.
 ## Releases
 
 Each release is named by its commit and built from a clean checkout of
-that commit. The table below lists them with the sign-off command's
+that commit. Releases 1.2 and 1.3 share commit 12c3e4d, since release 1.3
+is built from release 1.2's unchanged files and the patch in `eco/`. The table below lists them with the sign-off command's
 verdicts; the sections below give what each one changed.
 
 | Release | Commit | RTL | Base 983.04 MHz | Raised 1,013.76 MHz | How it is built |
 |---|---|---|---|---|---|
 | 1.0 | 7fb71f1 | freeze, commit 4288a47 | slice and top SIGNOFF PASS (run 031) | slice and top SIGNOFF PASS (run 031) | check out 7fb71f1, `make signoff` |
 | 1.1 | 9137058 | as 1.0 | slice and top SIGNOFF PASS (run 033) | slice and top SIGNOFF PASS (run 033) | check out 9137058, `make signoff` |
-| 1.2 | (this release commit, see below) | as 1.0 (`rtl/`) | slice and top SIGNOFF PASS (run 037) | slice and top not signed off: the frozen check cannot judge a raise that changed nothing (`tool:` rows) | any later commit, `make` builds it first |
-| 1.3 | (this release commit, see below) | `rtl/` with `eco/head_tag_reset.patch` | top SIGNOFF PASS (run 037) | top OPEN on the raised slice's verdict; every other item passes, frozen base layers included (run 037) | check out (this release commit, see below), `make signoff` |
+| 1.2 | 12c3e4d | as 1.0 (`rtl/`) | slice and top SIGNOFF PASS (run 037) | slice and top not signed off: the frozen check cannot judge a raise that changed nothing (`tool:` rows) | check out 12c3e4d, `make` builds it first |
+| 1.3 | 12c3e4d | `rtl/` with `eco/head_tag_reset.patch` | top SIGNOFF PASS (run 037) | top OPEN on the raised slice's verdict; every other item passes, frozen base layers included (run 037) | check out 12c3e4d, `make signoff` |
 
 `rtl/` is release 1.2's RTL, which is release 1.0's. Release 1.3 carries
 `rtl/` with the patch in `eco/` applied to a copy under `build/r13/src`;
@@ -141,7 +142,8 @@ change after freeze needs a reason from a report, a review or a failing
 test, written in its commit, and is made as an ECO from release 1.2 on.
 
 The table below compares the specification's targets with the measured
-results of run 037, made on commit (this release commit, see below). Figures marked est. rest on the
+results of run 037, made in the working build of commit 130c8e6, whose
+layouts, netlists and scripts are those of commit 12c3e4d. Figures marked est. rest on the
 SRAMs' typical-only views: every path into an SRAM, the power and the
 static drop.
 
