@@ -140,3 +140,7 @@ run in this session: seven whole runs take about three hours at three at
 a time, and the working build's runs were made first. ``make release`` was
 not run either. The clean clone's plain ``make`` above shows that the
 committed files rebuild the same databases.
+
+Continuous integration (``.ci/run``, with an empty HOME) passed on a fresh
+clone of commit 6eaa253 in about 21 minutes, the patched copy's bench, the
+head-tag check and the spare check's broken copies included.
