@@ -25,6 +25,10 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
+# Plain make builds the released design. The included makefiles name file
+# targets of their own, the first of which would otherwise be the goal.
+.DEFAULT_GOAL := all
+
 export FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR        := build
 PNR_THREADS      := 8
