@@ -257,9 +257,11 @@ raised top's round of release 1.1.
        before any metal script runs.
      - run 037: the netlist, DEF and GDS hashes of release 1.2's four
        databases recorded, and matched by ``make release-1.2-check`` in a
-       clean clone's plain ``make``, whose release 1.3 databases were those
-       of the working build. ``make signoff`` from a clean checkout of
-       release 1.3 was not run.
+       clean clone's ``make all``, whose release 1.3 databases were those
+       of the working build. Run 038: ``make signoff`` from a clean
+       checkout of commit 12c3e4d rebuilt release 1.2 identical to its
+       record (12 files) before the metal change, and signed off release
+       1.3's base top.
    * - S2
      - The group held xp-strength masters that the layout's don't-use list
        bars for poor pin access, and only two AND2. Clearing 16 bits took

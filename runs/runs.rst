@@ -67,6 +67,7 @@ Run   Record                        Stage              Period (ps)  WNS (ps)    
 035b  035_spare_cells.rst           routed             1,017.25     40.8        0.0        10.7        5         0      3,757       --
 036   036_metal_change.rst          metal change       986.43       11.3        0.0        67.1        --        0      3,757       --
 037   037_releases_1_2_1_3.rst      sign-off, passed   1,017.25     32.5        0.0        10.1        5         0      3,757       0.00%
+038   038_clean_checkout.rst        sign-off, passed   1,017.25     32.5        0.0        10.1        5         0      3,757       0.00%
 ====  ============================  =================  ===========  ==========  =========  ==========  ========  =====  ==========  ========
 
 Global placement ended each placement run at an overflow of 0.10, the
@@ -121,7 +122,9 @@ figure. Run 036 is release 1.3's metal change; its WNS and hold are those
 of the changed paths of the raised revision, and DRC the router's count.
 Run 037 signed off releases 1.2 and 1.3 in the working build; its row
 gives release 1.3's base top, and its changed share the raise of release
-1.2, measured by ``eco/changed_cells.py``.
+1.2, measured by ``eco/changed_cells.py``. Run 038 judged releases 1.2
+and 1.3 again from a clean checkout of commit 12c3e4d; its row gives
+release 1.3's base top, with the same figures as run 037's.
 
 Run 015 is the flat timing check of both levels' routed bases. Its WNS is
 the setup slack between registers at SS and its hold the FF corner's,

@@ -29,22 +29,27 @@ timing ECO, 1,013.76 MHz.
 
 Each release is named by its commit and built from a clean checkout of
 that commit. Releases 1.2 and 1.3 share commit 12c3e4d, since release 1.3
-is built from release 1.2's unchanged files and the patch in `eco/`. The table below lists them with the sign-off command's
-verdicts; the sections below give what each one changed.
+is built from release 1.2's unchanged files and the patch in `eco/`. Run
+038 judged that commit from a clean checkout with `make signoff`. The
+table below lists the releases with the sign-off command's verdicts; the
+sections below give what each one changed.
 
 | Release | Commit | RTL | Base 983.04 MHz | Raised 1,013.76 MHz | How it is built |
 |---|---|---|---|---|---|
 | 1.0 | 7fb71f1 | freeze, commit 4288a47 | slice and top SIGNOFF PASS (run 031) | slice and top SIGNOFF PASS (run 031) | check out 7fb71f1, `make signoff` |
 | 1.1 | 9137058 | as 1.0 | slice and top SIGNOFF PASS (run 033) | slice and top SIGNOFF PASS (run 033) | check out 9137058, `make signoff` |
-| 1.2 | 12c3e4d | as 1.0 (`rtl/`) | slice and top SIGNOFF PASS (run 037) | slice and top not signed off: the frozen check cannot judge a raise that changed nothing (`tool:` rows) | check out 12c3e4d, `make` builds it first |
-| 1.3 | 12c3e4d | `rtl/` with `eco/head_tag_reset.patch` | top SIGNOFF PASS (run 037) | top OPEN on the raised slice's verdict; every other item passes, frozen base layers included (run 037) | check out 12c3e4d, `make signoff` |
+| 1.2 | 12c3e4d | as 1.0 (`rtl/`) | slice and top SIGNOFF PASS (runs 037, 038) | slice and top not signed off: the frozen check cannot judge a raise that changed nothing (`tool:` rows) | check out 12c3e4d, `make all` builds it first |
+| 1.3 | 12c3e4d | `rtl/` with `eco/head_tag_reset.patch` | top SIGNOFF PASS (runs 037, 038) | top OPEN on the raised slice's verdict; every other item passes, frozen base layers included (runs 037, 038) | check out 12c3e4d, `make signoff` |
 
 `rtl/` is release 1.2's RTL, which is release 1.0's. Release 1.3 carries
 `rtl/` with the patch in `eco/` applied to a copy under `build/r13/src`;
-its synthesis, testbench and equivalence read that copy. Plain `make`
+its synthesis, testbench and equivalence read that copy. `make all`
 builds release 1.3: it builds release 1.2's four databases from `rtl/` and
 the scripts, checks them against `eco/release_1_2.sha256`, and then makes
-the metal change on both revisions of the top. At releases 1.0 and 1.1
+the metal change on both revisions of the top. At commit 12c3e4d plain
+`make` builds only the scan checks' cell list, because an included
+makefile's target came first (found in run 038); from commit ad033c3 on,
+plain `make` is `make all`. At releases 1.0 and 1.1
 plain `make` builds a pre-freeze trial and both revisions respectively, as
 their own READMEs say.
 
@@ -85,7 +90,9 @@ release 1.2's RTL and passes on the patched copy. The changed paths keep
 +30.8 ps at the base period and +11.3 ps raised (own timing).
 
 Run 037 judged both releases in the working build, with one whole
-sign-off run of each of the seven configurations. The raised slice is
+sign-off run of each of the seven configurations, and run 038 judged them
+again from a clean checkout of commit 12c3e4d with the same verdicts and
+figures. The raised slice is
 OPEN on the `tool:` rows above, and a top whose slice is OPEN stays OPEN
 in its level check, so the three raised top configurations are OPEN as
 well, with every other item passed. Release 1.3's base top is signed off,
@@ -97,19 +104,35 @@ handed off release 1.3 at both revisions and its check passed.
 - The raised configurations of release 1.2 (`cfe_slice-eco`,
   `cfe_top-eco`) are not signed off: their frozen check and the 4% goal
   that it measures cannot run on a raise that changed nothing (`tool:`
-  rows in `signoff/pending`, run 037).
-- `make signoff` and `make release` were not run from a clean checkout of
-  release 1.3's commit in this session. A clean clone's plain `make`
-  rebuilt release 1.2 identical to its record and release 1.3 byte for
-  byte as the working build (run 037).
+  rows in `signoff/pending`, run 037; tried again in run 038, with the
+  same stop). Release 1.3's raised configurations are OPEN only on their
+  level check, which reads the raised slice's verdict.
+- `make signoff` from a clean checkout of commit 12c3e4d (run 038)
+  rebuilt release 1.2 identical to its record and passed every own check,
+  but the raised configurations stay OPEN as above, so the releases'
+  condition that every configuration says SIGNOFF PASS is not met.
+  `make release` from a clean checkout of the same commit passed release
+  1.2's base slice and base top and release 1.3's base top under the
+  release bars, and failed the four raised configurations on the same
+  rows, since those bars allow nothing open (run 038).
+- At commit 12c3e4d plain `make` builds only a file list; `make all` and
+  `make signoff` build the releases. Commit ad033c3 makes `all` the
+  default goal (run 038).
 - Five tracks of global-route overflow lie in the top's south strip, four
   in the band between the output banks and the slices and one in the
   strip's west half; release 1.1 had four. The detailed route is clean
   (run 035).
-- DRC ran on samples of 10 um windows: 147 of the slice's 187 windows
-  over twelve seeds and the top's sign-off windows, none with a judged
-  marker; 40 slice windows were never drawn, and no extra seed ran on the
-  top (run 037).
+- DRC ran on samples of 10 um windows, none with a judged marker:
+  158 of the slice's 187 windows over the sign-off run and 22 more
+  seeds, and 292 of the top's 1,034 at each revision over the sign-off
+  run and one more seed. The
+  slice's 29 undrawn windows lie over its SRAMs and along its west and
+  north edges, which the draws seldom pick (run 038).
+- Flat timing prints the top's port paths, which it does not judge, with
+  FF hold of -1.58 ps on two `est_data` inputs at release 1.2 and
+  -2.03 ps on three at release 1.3, timed against one slice flop's clock
+  as the inputs' reference. Sign-off's port check, which judges them,
+  passes; the two models were not reconciled (run 038).
 - The head-tag check reads the register inside the RTL, because no port
   shows it while the input buffer is empty, so the sign-off benches do not
   see the new reset and a mutant of it would survive them (run 036).
@@ -143,7 +166,9 @@ test, written in its commit, and is made as an ECO from release 1.2 on.
 
 The table below compares the specification's targets with the measured
 results of run 037, made in the working build of commit 130c8e6, whose
-layouts, netlists and scripts are those of commit 12c3e4d. Figures marked est. rest on the
+layouts, netlists and scripts are those of commit 12c3e4d. Run 038, from a
+clean checkout of commit 12c3e4d, gave the same sign-off figures, own
+checks and hand-off comparisons. Figures marked est. rest on the
 SRAMs' typical-only views: every path into an SRAM, the power and the
 static drop.
 
@@ -167,7 +192,7 @@ static drop.
 | Power at the workload, est. | none | slice 74.2 mW base, 75.8 mW raised; top with its slices 370.4 mW base | 037 | estimate |
 | Static drop, slice, est. | 0.95% base, 1.0% share | 0.47% base, 0.48% raised (VSS) | 037 | met |
 | Static drop, top, est. | 1.90% base, 2.0% share | 1.19% base (VSS), own distributed check 1.09% | 037 | met |
-| DRC, both levels | no marker | none in any window drawn: 147 of the slice's 187 windows over 12 seeds; the top's sign-off windows at each configuration | 037 | met on the samples |
+| DRC, both levels | no marker | none in any window drawn: 158 of the slice's 187 windows over the sign-off run and 22 more seeds; 292 of the top's 1,034 at each revision | 037, 038 | met on the samples |
 | Global route overflow, top | none | 5 tracks in the south strip, none in the north margin or over the slices | 035 | open |
 | Mutants caught | 85% all, 70% control | top 27/30 and 18/20, patched copy the same; slice 28/30 and 16/20 | 037 | met |
 | Hand-off port timing | as signed off | release 1.3: inputs within 11.9 ps; outputs 38 to 86 ps worse from the views; arrivals within 6.1 ps | 037 | passed, outputs pessimistic |
