@@ -373,6 +373,10 @@ $(SLICE_VIEWS)/views.done: $(SLICE_BUILD)/final.done flow/common/write_views.tcl
 include eco/eco.mk
 include eco/head_tag.mk
 include eco/metal.mk
+# Flat timing reads the SDC that the top's sign-off run applied, so that
+# the port budgets count from the reference registers that sign-off took,
+# and then judges the paths at the ports too.
+FLAT_SIGNOFF_TIMING ?= $(BUILD_DIR)/signoff/cfe_top/timing
 include tests/flat/flat.mk
 include flow/cfe_top/ir.mk
 include flow/common/spares.mk
@@ -424,6 +428,7 @@ SIGNOFF_CHECKS  := slice-place-checks top-checks slice-eco-share top-eco-share \
 # parasitics.
 flat-timing-raised:
 	$(MAKE) --no-print-directory flat-timing FLAT_PERIOD_PS=$(ECO_PERIOD) FLAT_OUT=$(BUILD_DIR)/flat_raised \
+	  FLAT_SIGNOFF_TIMING=$(BUILD_DIR)/signoff/cfe_top-eco/timing \
 	  FLAT_SLICE_NETLIST=$(ECO_SLICE_VIEWS)/cfe_slice.v FLAT_SLICE_SPEF_SS=$(ECO_SLICE_VIEWS)/cfe_slice.spef \
 	  FLAT_TOP_NETLIST=$(ECO_TOP)/final.v FLAT_TOP_SPEF_SS=$(ECO_TOP_SPEF)
 
@@ -431,10 +436,12 @@ flat-timing-raised:
 # simulation, with the slices of its revision
 flat-timing-r13:
 	$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(BUILD_DIR)/flat_r13 \
+	  FLAT_SIGNOFF_TIMING=$(BUILD_DIR)/signoff/cfe_top-r13/timing \
 	  FLAT_TOP_NETLIST=$(R13_TOP)/final.v FLAT_TOP_SPEF_SS=$(abspath $(R13_TOP)/results/asap7/cfe_top/r13/6_final.spef)
 
 flat-timing-r13-raised:
 	$(MAKE) --no-print-directory flat-timing FLAT_PERIOD_PS=$(ECO_PERIOD) FLAT_OUT=$(BUILD_DIR)/flat_r13_raised \
+	  FLAT_SIGNOFF_TIMING=$(BUILD_DIR)/signoff/cfe_top-r13-eco/timing \
 	  FLAT_SLICE_NETLIST=$(ECO_SLICE_VIEWS)/cfe_slice.v FLAT_SLICE_SPEF_SS=$(ECO_SLICE_VIEWS)/cfe_slice.spef \
 	  FLAT_TOP_NETLIST=$(R13_TOP_ECO)/final.v \
 	  FLAT_TOP_SPEF_SS=$(abspath $(R13_TOP_ECO)/results/asap7/cfe_top/r13/6_final.spef)

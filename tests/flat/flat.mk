@@ -25,6 +25,7 @@ FLAT_OUT            ?= $(FLAT_ROOT)/flat
 FLAT_STA            ?= sta
 FLAT_THREADS        ?= 4
 FLAT_JUDGE_PORTS    ?= 0
+FLAT_SIGNOFF_TIMING ?=
 
 FLAT_SRAMS := fakeregfile_128x64 fakeram7_128x64 fakeregfile_64x64 fakeram7_256x32
 
@@ -47,4 +48,5 @@ flat-timing:
 	  --libs-ss $(call flat_libs,SS) --libs-ff $(call flat_libs,FF) \
 	  --sdc-func '$(FLAT_SDC_FUNC)' --sdc-shift '$(FLAT_SDC_SHIFT)' --period '$(FLAT_PERIOD_PS)' \
 	  --out '$(FLAT_OUT)' --sta '$(FLAT_STA)' --threads '$(FLAT_THREADS)' \
-	  $(if $(filter 1,$(FLAT_JUDGE_PORTS)),--judge-ports)
+	  $(if $(filter 1,$(FLAT_JUDGE_PORTS)),--judge-ports) \
+	  $(if $(FLAT_SIGNOFF_TIMING),--signoff-timing '$(FLAT_SIGNOFF_TIMING)')

@@ -84,6 +84,11 @@ def number(values, key):
         return None
 
 
+def signoff_sdc(arguments, mode, corner):
+    """The SDC that the top's sign-off run applied in one mode and corner"""
+    return Path(arguments.signoff_timing) / mode / corner / "effective.sdc"
+
+
 def run_session(arguments, mode, corner, checks, libraries, out):
     out.mkdir(parents=True, exist_ok=True)
     for stale in out.glob("*"):
@@ -102,6 +107,7 @@ def run_session(arguments, mode, corner, checks, libraries, out):
         "FLAT_SLICE_SPEF": getattr(arguments, f"slice_spef_{corner.lower()}"),
         "FLAT_SDC": getattr(arguments, f"sdc_{mode}"),
         "FLAT_PERIOD_PS": arguments.period,
+        "FLAT_SIGNOFF_SDC": str(signoff_sdc(arguments, mode, corner)) if arguments.signoff_timing else "",
     })
     command = [arguments.sta, "-no_splash", "-no_init", "-threads", str(arguments.session_threads),
                "-exit", str(SCRIPT)]
@@ -277,7 +283,12 @@ def main():
     parser.add_argument("--threads", type=int, default=4, help="threads of all sessions together")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds per session")
     parser.add_argument("--judge-ports", action="store_true", help="fail on paths from or to a port as well")
+    parser.add_argument("--signoff-timing", default="",
+                        help="timing folder of the top's sign-off run, whose applied SDC of each mode and corner "
+                             "replaces --sdc-func and --sdc-shift; paths at the ports are then judged")
     arguments = parser.parse_args()
+    if arguments.signoff_timing:
+        arguments.judge_ports = True
 
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -288,6 +299,9 @@ def main():
              ("top SPEF, SS", arguments.top_spef_ss), ("top SPEF, FF", arguments.top_spef_ff),
              ("slice SPEF, SS", arguments.slice_spef_ss), ("slice SPEF, FF", arguments.slice_spef_ff),
              ("SDC, func", arguments.sdc_func), ("SDC, shift", arguments.sdc_shift)]
+    if arguments.signoff_timing:
+        named += [(f"sign-off SDC, {mode} {corner}", str(signoff_sdc(arguments, mode, corner)))
+                  for mode, corner, _ in SESSIONS]
     named += [("library, SS", path) for path in arguments.libs_ss]
     named += [("library, FF", path) for path in arguments.libs_ff]
     failures = []

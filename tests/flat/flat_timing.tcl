@@ -101,10 +101,25 @@ record parasitics_s [elapsed]
 # Constraints
 # ---------------------------------------------------------------------------
 
-# The SDC is read as sign-off reads it behind the clock tree.
-set ::env(CLK_PERIOD_PS) $::env(FLAT_PERIOD_PS)
-set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+# The SDC is read as sign-off reads it behind the clock tree. Given a
+# sign-off run of the top, the SDC that the run applied in this mode and
+# corner is read instead, so that the port budgets count from the
+# reference registers that sign-off took at the top rather than from the
+# mean over both levels' registers. Sign-off writes it in ns.
+if {$::env(FLAT_SIGNOFF_SDC) ne ""} {
+    set_cmd_units -time ns
+    read_sdc $::env(FLAT_SIGNOFF_SDC)
+    set_cmd_units -time ps
+    set period [get_property [get_clocks clk] period]
+    if {$::env(FLAT_MODE) eq "func" && abs($period - $::env(FLAT_PERIOD_PS)) > 0.01} {
+        error "$::env(FLAT_SIGNOFF_SDC) gives clk a period of $period ps, not $::env(FLAT_PERIOD_PS)"
+    }
+    record signoff_sdc $::env(FLAT_SIGNOFF_SDC)
+} else {
+    set ::env(CLK_PERIOD_PS) $::env(FLAT_PERIOD_PS)
+    set ::clock_tree_built 1
+    read_sdc $::env(FLAT_SDC)
+}
 set_propagated_clock [all_clocks]
 
 # The top's SDC derates only its own SRAMs. The slices' SRAMs have typical
