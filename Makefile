@@ -380,6 +380,7 @@ FLAT_SIGNOFF_TIMING ?= $(BUILD_DIR)/signoff/cfe_top/timing
 include tests/flat/flat.mk
 include flow/cfe_top/ir.mk
 include flow/common/spares.mk
+include flow/common/drc.mk
 
 # ===========================================================================
 # Hand-off to chip integration
@@ -422,7 +423,7 @@ SIGNOFF_CHECKS  := slice-place-checks top-checks slice-eco-share top-eco-share \
                    scan-shift-slice scan-shift-top xprop-rtl xprop-slice xprop-top \
                    invariants invariants-bad spare-check spare-check-bad \
                    r13-head-tag spare-check-r13 flat-timing-r13 flat-timing-r13-raised \
-                   scan-shift-top-r13 xprop-top-r13
+                   scan-shift-top-r13 xprop-top-r13 drc-full-slice drc-full-slice-bad drc-full-top
 
 # Flat timing of the raised revision reads both levels' ECO netlists and
 # parasitics.
