@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# drc_full.py : the kit's DRC deck on every window of a die
+# drc_full.py : the flow's DRC deck on every window of a die
 # ===========================================================================
 """Run the flow's DRC deck on every 10 um window of a GDS and fail on any
 marker of a rule that no passing sign-off run of the same layout showed."""
@@ -11,7 +11,6 @@ import hashlib
 import json
 import math
 import re
-import os
 import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
