@@ -99,13 +99,22 @@ well, with every other item passed. Release 1.3's base top is signed off,
 and release 1.2's base slice and base top are signed off. `make handoff`
 handed off release 1.3 at both revisions and its check passed.
 
+Run 039 added two own checks to `make signoff` from commit fdf2591 on,
+without a change to either release's layouts. A full-die DRC check
+(`tests/drc`) runs the flow's deck on every 10 um window of the slice's
+base and of release 1.3's raised top, where sign-off's draws never
+reached 29 of the slice's windows. Flat timing (`tests/flat`) now reads
+the SDC that each top's sign-off run applied, so that the port budgets
+count from the same reference registers as at sign-off, and judges the
+ports as well.
+
 ## Open items
 
 - The raised configurations of release 1.2 (`cfe_slice-eco`,
   `cfe_top-eco`) are not signed off: their frozen check and the 4% goal
   that it measures cannot run on a raise that changed nothing (`tool:`
-  rows in `signoff/pending`, run 037; tried again in run 038, with the
-  same stop). Release 1.3's raised configurations are OPEN only on their
+  rows in `signoff/pending`, run 037; tried again in runs 038 and 039,
+  with the same stop). Release 1.3's raised configurations are OPEN only on their
   level check, which reads the raised slice's verdict.
 - `make signoff` from a clean checkout of commit 12c3e4d (run 038)
   rebuilt release 1.2 identical to its record and passed every own check,
@@ -122,17 +131,16 @@ handed off release 1.3 at both revisions and its check passed.
   in the band between the output banks and the slices and one in the
   strip's west half; release 1.1 had four. The detailed route is clean
   (run 035).
-- DRC ran on samples of 10 um windows, none with a judged marker:
-  158 of the slice's 187 windows over the sign-off run and 22 more
-  seeds, and 292 of the top's 1,034 at each revision over the sign-off
-  run and one more seed. The
-  slice's 29 undrawn windows lie over its SRAMs and along its west and
-  north edges, which the draws seldom pick (run 038).
-- Flat timing prints the top's port paths, which it does not judge, with
-  FF hold of -1.58 ps on two `est_data` inputs at release 1.2 and
-  -2.03 ps on three at release 1.3, timed against one slice flop's clock
-  as the inputs' reference. Sign-off's port check, which judges them,
-  passes; the two models were not reconciled (run 038).
+- Sign-off's DRC ran on samples of 10 um windows, none with a judged
+  marker: 158 of the slice's 187 windows over 23 seeds, and 292 of the
+  top's 1,034 at each revision over two (run 038). The own full-die check
+  stands in for the rest: it ran the flow's deck on all 187 windows of
+  the slice's base and all 1,034 of release 1.3's raised top, with no
+  marker outside the rules that sign-off counts as stock (run 039).
+  Release 1.2's top and release 1.3's base top were not run whole. The
+  check judges a marker against the rules that sign-off's passing runs
+  showed, not against the sign-off command's own list, and it is not the
+  sign-off verdict.
 - The head-tag check reads the register inside the RTL, because no port
   shows it while the input buffer is empty, so the sign-off benches do not
   see the new reset and a mutant of it would survive them (run 036).
@@ -168,7 +176,9 @@ The table below compares the specification's targets with the measured
 results of run 037, made in the working build of commit 130c8e6, whose
 layouts, netlists and scripts are those of commit 12c3e4d. Run 038, from a
 clean checkout of commit 12c3e4d, gave the same sign-off figures, own
-checks and hand-off comparisons. Figures marked est. rest on the
+checks and hand-off comparisons. The flat port figures and the full-die
+DRC come from run 039, in the same build with the checks of commit
+fdf2591. Figures marked est. rest on the
 SRAMs' typical-only views: every path into an SRAM, the power and the
 static drop.
 
@@ -182,7 +192,7 @@ static drop.
 | Top setup / hold, raised, 1.3 | 986.43 ps | +13.3 ps SS / +10.1 ps FF (1.2: +21.1 / +10.1), paths into SRAMs est. | 037 | met; OPEN on the raised slice's level check |
 | Top ECO changed cells | 4% at most | 0 of 26,373 (1.2, own check); 1.3 raised against 1.3 base: 0.00% by the sign-off command | 034, 037 | met |
 | Metal change, release 1.3 | base layers frozen | 0 cells changed, 43 nets rerouted, every other net's wiring held; changed paths +30.8 ps base, +11.3 ps raised (own timing) | 036, 037 | met |
-| Flat timing, both levels | no negative slack | base +61.0 ps SS / +10.0 ps FF between registers; 1.3 raised +30.2 / +10.0 | 037 | met |
+| Flat timing, both levels | no negative slack | base +61.0 ps SS / +10.0 ps FF between registers; 1.3 raised +30.2 / +10.0; ports from sign-off's SDC: 1.3 raised +10.9 ps SS setup, +16.0 ps FF hold, within 2.5 ps of sign-off | 037, 039 | met |
 | Spare groups | section 16 of the specification | slice 71 groups, top 77; every input tied, every output open, none used by the raise | 035, 037 | met |
 | Slice cells | about 30,000 (60,000 at most) | 37,502 after synthesis, 46,471 placed with 1,420 spares | 037 | over the plan, within the limit |
 | Slice outline | 53% utilization at the start, 17,069 um2 at most | 103.464 x 164.970 um, 17,068.5 um2, 52.9% at the floorplan | 037 | met |
@@ -192,7 +202,7 @@ static drop.
 | Power at the workload, est. | none | slice 74.2 mW base, 75.8 mW raised; top with its slices 370.4 mW base | 037 | estimate |
 | Static drop, slice, est. | 0.95% base, 1.0% share | 0.47% base, 0.48% raised (VSS) | 037 | met |
 | Static drop, top, est. | 1.90% base, 2.0% share | 1.19% base (VSS), own distributed check 1.09% | 037 | met |
-| DRC, both levels | no marker | none in any window drawn: 158 of the slice's 187 windows over the sign-off run and 22 more seeds; 292 of the top's 1,034 at each revision | 037, 038 | met on the samples |
+| DRC, both levels | no marker | sign-off: none in any window drawn, 158 of the slice's 187 windows and 292 of the top's 1,034 at each revision; own full-die check: all 187 windows of the slice and all 1,034 of release 1.3's raised top, no marker outside the stock rules | 037, 038, 039 | met on sign-off's samples and by the own check |
 | Global route overflow, top | none | 5 tracks in the south strip, none in the north margin or over the slices | 035 | open |
 | Mutants caught | 85% all, 70% control | top 27/30 and 18/20, patched copy the same; slice 28/30 and 16/20 | 037 | met |
 | Hand-off port timing | as signed off | release 1.3: inputs within 11.9 ps; outputs 38 to 86 ps worse from the views; arrivals within 6.1 ps | 037 | passed, outputs pessimistic |
@@ -218,6 +228,7 @@ versions. The build writes into `build/`.
 | `make slice-final`, `make top-final` | a level from RTL to GDS at the base period |
 | `make slice-eco`, `make top-eco` | the raised revision's ECO round on a level's routed base |
 | `make signoff` | both releases built, then the sign-off command on all seven configurations in three waves and the project's own checks |
+| `make drc-full-slice`, `make drc-full-top` | the flow's DRC deck on every 10 um window of the slice's base or of release 1.3's raised top, after `make signoff` (`tests/drc`) |
 | `make top-ir-distributed` | the top's static drop with each slice's power shared over its straps (`TOP_IR_PARTS=1` takes it whole) |
 | `make release` | the sign-off command's release bars on each level of both revisions, after `make signoff` |
 | `make pictures` | the labelled floorplan pictures of both routed bases |
