@@ -423,7 +423,8 @@ SIGNOFF_CHECKS  := slice-place-checks top-checks slice-eco-share top-eco-share \
                    scan-shift-slice scan-shift-top xprop-rtl xprop-slice xprop-top \
                    invariants invariants-bad spare-check spare-check-bad \
                    r13-head-tag spare-check-r13 flat-timing-r13 flat-timing-r13-raised \
-                   scan-shift-top-r13 xprop-top-r13 drc-full-slice drc-full-slice-bad drc-full-top
+                   scan-shift-top-r13 xprop-top-r13 drc-full-slice drc-full-slice-bad drc-full-tops \
+                   drc-raised-same drc-raised-same-bad
 
 # Flat timing of the raised revision reads both levels' ECO netlists and
 # parasitics.

@@ -13,6 +13,7 @@ import math
 import re
 import subprocess
 import sys
+import threading
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 from xml.etree import ElementTree
@@ -114,8 +115,9 @@ def placed(top, box, targets):
         instances.next()
 
 
-def cut_windows(gds, out, selected):
-    """Write one GDS a window and return its box in um by (column, row).
+def cut_windows(gds, out, selected, boxes):
+    """Write one GDS a window, yield its (column, row) once written, and
+    enter its box in um in boxes; the grid is returned at the end.
 
     Library cells that touch the window are kept whole, at any depth of the
     hierarchy, since a cell cut in two breaks the front-end rules at the
@@ -130,7 +132,6 @@ def cut_windows(gds, out, selected):
     columns, rows, pitch_x, pitch_y = window_grid(die)
     library = [cell.cell_index() for cell in layout.each_cell() if fnmatch.fnmatch(cell.name, LIBRARY_CELLS)]
     taps = [index for index in library if layout.cell(index).name.startswith(TAP_CELL)]
-    boxes = {}
     for row in range(rows):
         for column in range(columns):
             if selected and (column, row) not in selected:
@@ -157,9 +158,10 @@ def cut_windows(gds, out, selected):
             layout.write(str(out / f"w{column}_{row}.gds"), options)
             window.delete()
             boxes[(column, row)] = inner
+            yield column, row
     if selected and set(selected) - set(boxes):
         fail(f"windows outside the {columns} x {rows} grid: {sorted(set(selected) - set(boxes))}")
-    return (columns, rows), boxes
+    return columns, rows
 
 
 def window_deck(deck, out):
@@ -187,7 +189,12 @@ def window_deck(deck, out):
     return copy
 
 
-def run_deck(deck, gds):
+def run_deck(deck, gds, keep):
+    """Run the deck on one window's clip.
+
+    A top's clips take some 18 GB, so a clip is removed once the deck has
+    finished on it, unless it is to be kept; one whose run failed stays.
+    """
     gds = gds.resolve()
     report = gds.with_suffix(".lyrdb")
     log = gds.with_suffix(".log")
@@ -195,6 +202,8 @@ def run_deck(deck, gds):
         result = subprocess.run(["klayout", "-b", "-r", str(deck.resolve()), "-rd", f"in_gds={gds}",
                                  "-rd", f"report_file={report}", "-rd", "thr=1"],
                                 stdout=handle, stderr=subprocess.STDOUT)
+    if result.returncode == 0 and report.exists() and not keep:
+        gds.unlink()
     return result.returncode, report
 
 
@@ -250,6 +259,7 @@ def main():
     parser.add_argument("--write-stock", type=Path, help="write the rules of the --signoff-run folders and stop")
     parser.add_argument("--out", type=Path)
     parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--keep-clips", action="store_true", help="keep each window's GDS after its run")
     parser.add_argument("--window", action="append", default=[],
                         help="COLUMN,ROW; all windows when none is given")
     args = parser.parse_args()
@@ -276,12 +286,30 @@ def main():
     for old in args.out.glob("w*_*.*"):
         old.unlink()
     deck = window_deck(args.deck, args.out)
-    grid, boxes = cut_windows(args.gds, args.out, selected)
+    # Each window's run starts as soon as its clip is written, with at
+    # most two clips a job waiting, so that the clips on disk stay few.
+    boxes = {}
+    results = {}
+    backlog = threading.BoundedSemaphore(3 * args.jobs)
 
-    windows = sorted(boxes, key=lambda cell: (cell[1], cell[0]))
+    def run(cell):
+        try:
+            return run_deck(deck, args.out / f"w{cell[0]}_{cell[1]}.gds", args.keep_clips)
+        finally:
+            backlog.release()
+
+    cutter = cut_windows(args.gds, args.out, selected, boxes)
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = dict(zip(windows, pool.map(lambda cell: run_deck(deck, args.out / f"w{cell[0]}_{cell[1]}.gds"),
-                                             windows)))
+        while True:
+            backlog.acquire()
+            try:
+                cell = next(cutter)
+            except StopIteration as end:
+                grid = end.value
+                break
+            results[cell] = pool.submit(run, cell)
+    results = {cell: future.result() for cell, future in results.items()}
+    windows = sorted(boxes, key=lambda cell: (cell[1], cell[0]))
 
     # Count markers inside the window proper
     counts = {}
