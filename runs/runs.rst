@@ -69,6 +69,7 @@ Run   Record                        Stage              Period (ps)  WNS (ps)    
 037   037_releases_1_2_1_3.rst      sign-off, passed   1,017.25     32.5        0.0        10.1        5         0      3,757       0.00%
 038   038_clean_checkout.rst        sign-off, passed   1,017.25     32.5        0.0        10.1        5         0      3,757       0.00%
 039   039_full_drc_flat_ports.rst   flat timing, drc   986.43       30.2        0.0        10.0        --        0      --          --
+040   040_full_drc_tops.rst         full-die drc       1,017.25     --          --         --          --        0      --          --
 ====  ============================  =================  ===========  ==========  =========  ==========  ========  =====  ==========  ========
 
 Global placement ended each placement run at an overflow of 0.10, the
@@ -129,6 +130,8 @@ release 1.3's base top, with the same figures as run 037's. Run 039 ran
 the full-die DRC check and flat timing with sign-off's SDC in the working
 build; its row gives flat timing of release 1.3's raised revision between
 registers and the judged markers of the full-die DRC of that revision.
+Run 040 ran the full-die DRC check on release 1.2's top and release 1.3's
+base top; its row gives their judged markers.
 
 Run 015 is the flat timing check of both levels' routed bases. Its WNS is
 the setup slack between registers at SS and its hold the FF corner's,

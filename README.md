@@ -102,8 +102,8 @@ handed off release 1.3 at both revisions and its check passed.
 Run 039 added two own checks to `make signoff` from commit fdf2591 on,
 without a change to either release's layouts. A full-die DRC check
 (`tests/drc`) runs the flow's deck on every 10 um window of the slice's
-base and of release 1.3's raised top, where sign-off's draws never
-reached 29 of the slice's windows. Flat timing (`tests/flat`) now reads
+base and, from run 040 on, of each of the top's three layouts, where
+sign-off's draws never reached 29 of the slice's windows. Flat timing (`tests/flat`) now reads
 the SDC that each top's sign-off run applied, so that the port budgets
 count from the same reference registers as at sign-off, and judges the
 ports as well.
@@ -113,7 +113,7 @@ ports as well.
 - The raised configurations of release 1.2 (`cfe_slice-eco`,
   `cfe_top-eco`) are not signed off: their frozen check and the 4% goal
   that it measures cannot run on a raise that changed nothing (`tool:`
-  rows in `signoff/pending`, run 037; tried again in runs 038 and 039,
+  rows in `signoff/pending`, run 037; tried again in runs 038 to 040,
   with the same stop). Release 1.3's raised configurations are OPEN only on their
   level check, which reads the raised slice's verdict.
 - `make signoff` from a clean checkout of commit 12c3e4d (run 038)
@@ -124,6 +124,11 @@ ports as well.
   1.2's base slice and base top and release 1.3's base top under the
   release bars, and failed the four raised configurations on the same
   rows, since those bars allow nothing open (run 038).
+- The own checks added after commit 12c3e4d (flat timing with sign-off's
+  SDC, the full-die DRC of every layout and the layout comparisons) ran
+  by their own targets in the working build (runs 039 and 040). A whole
+  `make signoff` with them, which adds about three hours, has not been
+  run.
 - At commit 12c3e4d plain `make` builds only a file list; `make all` and
   `make signoff` build the releases. Commit ad033c3 makes `all` the
   default goal (run 038).
@@ -135,12 +140,13 @@ ports as well.
   marker: 158 of the slice's 187 windows over 23 seeds, and 292 of the
   top's 1,034 at each revision over two (run 038). The own full-die check
   stands in for the rest: it ran the flow's deck on all 187 windows of
-  the slice's base and all 1,034 of release 1.3's raised top, with no
-  marker outside the rules that sign-off counts as stock (run 039).
-  Release 1.2's top and release 1.3's base top were not run whole. The
-  check judges a marker against the rules that sign-off's passing runs
-  showed, not against the sign-off command's own list, and it is not the
-  sign-off verdict.
+  the slice's base and all 1,034 of each of the top's three layouts
+  (release 1.2's, and release 1.3's base and raised), with no marker
+  outside the rules that sign-off counts as stock (runs 039 and 040).
+  Release 1.2's raised slice and top hold their bases' layouts, shape
+  for shape (run 040). The check judges a marker against the rules that
+  sign-off's passing runs showed, not against the sign-off command's own
+  list, and it is not the sign-off verdict.
 - The head-tag check reads the register inside the RTL, because no port
   shows it while the input buffer is empty, so the sign-off benches do not
   see the new reset and a mutant of it would survive them (run 036).
@@ -176,9 +182,9 @@ The table below compares the specification's targets with the measured
 results of run 037, made in the working build of commit 130c8e6, whose
 layouts, netlists and scripts are those of commit 12c3e4d. Run 038, from a
 clean checkout of commit 12c3e4d, gave the same sign-off figures, own
-checks and hand-off comparisons. The flat port figures and the full-die
-DRC come from run 039, in the same build with the checks of commit
-fdf2591. Figures marked est. rest on the
+checks and hand-off comparisons. The flat port figures come from run
+039, and the full-die DRC from runs 039 and 040, in the same build with
+the checks of commits fdf2591 and e5e86b1. Figures marked est. rest on the
 SRAMs' typical-only views: every path into an SRAM, the power and the
 static drop.
 
@@ -202,7 +208,7 @@ static drop.
 | Power at the workload, est. | none | slice 74.2 mW base, 75.8 mW raised; top with its slices 370.4 mW base | 037 | estimate |
 | Static drop, slice, est. | 0.95% base, 1.0% share | 0.47% base, 0.48% raised (VSS) | 037 | met |
 | Static drop, top, est. | 1.90% base, 2.0% share | 1.19% base (VSS), own distributed check 1.09% | 037 | met |
-| DRC, both levels | no marker | sign-off: none in any window drawn, 158 of the slice's 187 windows and 292 of the top's 1,034 at each revision; own full-die check: all 187 windows of the slice and all 1,034 of release 1.3's raised top, no marker outside the stock rules | 037, 038, 039 | met on sign-off's samples and by the own check |
+| DRC, both levels | no marker | sign-off: none in any window drawn, 158 of the slice's 187 windows and 292 of the top's 1,034 at each revision; own full-die check: all 187 windows of the slice and all 1,034 of each top layout, no marker outside the stock rules | 037, 038, 039, 040 | met on sign-off's samples and by the own check |
 | Global route overflow, top | none | 5 tracks in the south strip, none in the north margin or over the slices | 035 | open |
 | Mutants caught | 85% all, 70% control | top 27/30 and 18/20, patched copy the same; slice 28/30 and 16/20 | 037 | met |
 | Hand-off port timing | as signed off | release 1.3: inputs within 11.9 ps; outputs 38 to 86 ps worse from the views; arrivals within 6.1 ps | 037 | passed, outputs pessimistic |
@@ -228,7 +234,8 @@ versions. The build writes into `build/`.
 | `make slice-final`, `make top-final` | a level from RTL to GDS at the base period |
 | `make slice-eco`, `make top-eco` | the raised revision's ECO round on a level's routed base |
 | `make signoff` | both releases built, then the sign-off command on all seven configurations in three waves and the project's own checks |
-| `make drc-full-slice`, `make drc-full-top` | the flow's DRC deck on every 10 um window of the slice's base or of release 1.3's raised top, after `make signoff` (`tests/drc`) |
+| `make drc-full-slice`, `make drc-full-tops` | the flow's DRC deck on every 10 um window of the slice's base or of the top's three layouts side by side, after `make signoff` (`tests/drc`) |
+| `make drc-raised-same` | release 1.2's raised GDS files against their bases, cell, instance and shape (`tests/drc`) |
 | `make top-ir-distributed` | the top's static drop with each slice's power shared over its straps (`TOP_IR_PARTS=1` takes it whole) |
 | `make release` | the sign-off command's release bars on each level of both revisions, after `make signoff` |
 | `make pictures` | the labelled floorplan pictures of both routed bases |
