@@ -74,14 +74,16 @@ logic within its budget. Once ``det_valid`` is high it stays high, with
 ``det_data`` unchanged, until the record is taken. The one exception is a core
 reset (section 7.1).
 
-Records leave in the order in which their subcarriers committed. The output
-FIFO holds 64 records, and a read register and a two-entry output buffer hold
-three more, so the block keeps taking beats while the detector holds
-``det_ready`` low until the slices' own buffers fill. With ``det_ready`` held
-high, queued records leave in runs of three in every four clk cycles, because
-the FIFO issues a read only while fewer than three records are between its
-banks and the detector. That is far above the link's average load of one
-record in ten cycles.
+Records leave in the order in which their subcarriers committed. With the block
+idle and ``det_ready`` high, a record is transferred on edge t + 198, where t
+is the edge that transferred its beat 3 on the estimator link. Otherwise only
+the order is specified. The output FIFO holds 64 records, and a read register
+and a two-entry output buffer hold three more, so the block keeps taking beats
+while the detector holds ``det_ready`` low until the slices' own buffers fill.
+With ``det_ready`` held high, queued records leave in runs of three in every
+four clk cycles, because the FIFO issues a read only while fewer than three
+records are between its banks and the detector. That is far above the link's
+average load of one record in ten cycles.
 
 4 Slice interface
 =================
@@ -290,10 +292,12 @@ Slice logic cleared (one reset register inside)     p + 5          p + 5
 ==================================================  =============  =============================
 
 The last estimator beat can be transferred on edge 0, and is taken into the
-buffer and then cleared. The last AXI4-Lite handshake can take place on edge
-p. That access acts on edge p + 2, before the top-level logic is cleared by
-the same edge, and its response is given normally even while ``rst_n`` is
-low. A register read then returns the value from before the reset.
+buffer and then cleared. The distributor frames the beats that it takes before
+edge p + 2, and a CANCEL or DROP that they cause before that edge is counted
+(section 6.1). The last AXI4-Lite handshake can take place on edge p. That
+access acts on edge p + 2, before the top-level logic is cleared by the same
+edge, and its response is given normally even while ``rst_n`` is low. A
+register read then returns the value from before the reset.
 
 The order of release is listed below.
 

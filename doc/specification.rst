@@ -32,10 +32,11 @@ Base                    983.04 MHz     1,017.25 ps     full flow
 Raised                  1,013.76 MHz   986.43 ps       timing ECO
 ======================  =============  ==============  ==========
 
-A slice finishes one factorization every 80/C cycles, where C is the number of
-Gram MAC columns (``GRAM_COLUMNS``, 2 or 3). At C = 2 the four slices give
-4 x 983.04 / 40 = 98.3 million factorizations per second against the 92 million
-that per-symbol refactorization of a carrier needs.
+With C the number of Gram MAC columns (``GRAM_COLUMNS``), a slice finishes one
+factorization every 40 cycles at C = 2, the delivered configuration, and every
+27 cycles at C = 3. At C = 2 the four slices give 4 x 983.04 / 40 = 98.3
+million factorizations per second against the 92 million that per-symbol
+refactorization of a carrier needs.
 
 2 Clocks and resets
 ===================
@@ -365,16 +366,18 @@ and the RTL's ROM.
 ------------
 
 Each R' value is rounded to 16 bits as sat(rshr(R', 5), 16). The diagonal
-fields are never negative. A pivot of 2^20 - 16 or more gives a diagonal of
+fields are never negative. A pivot of 2^20 - 32 or more gives a diagonal of
 32,768 after rounding, which saturates to 32,767 (an error of one LSB).
 
 7.6 Reciprocal diagonal fields
 ------------------------------
 
 inv_k holds s in bits [15:12] and the mantissa q = min(rshr(y, 5), 4095) in
-bits [11:0]. Its value is q 2^(s-11). A pivot that is an exact power of four,
-and a clamped pivot, round q to 4,096, which is held at 4,095. With the scale of section 6, 1/R(k,k) in
-input units is q 2^(s - 11) 2^(-10-e) = q 2^(s - 21 - e).
+bits [11:0]. Its value is q 2^(s-11). A pivot whose normalized m (section 7.4)
+is at most 2^18 + 66 gives rshr(y, 5) = 4,096, which is held at 4,095. These
+are 97 pivots, the powers of four and a clamped pivot among them. With the
+scale of section 6, 1/R(k,k) in input units is
+q 2^(s - 11) 2^(-10-e) = q 2^(s - 21 - e).
 
 8 Slice architecture
 ====================
@@ -673,20 +676,21 @@ counts as stored from R + 8. While a bank is written the port's reads of that
 bank wait, and reads of the other bank go on.
 
 A ``fac_ready`` pulse in cycle Q is registered in Q + 1 and held until a record
-is stored. With a record stored, the port reads word 0 in Q + 3 and
-``fac_valid`` is high with word 0 in Q + 5, followed by words 1 to 5 in the
-next cycles unless a record write to the same bank intervenes. The record's
-place is freed one cycle after its word 5 is read.
+is stored. With a record stored, the port reads word 0 in Q + 3, or in R + 9 if
+the request was waiting for the record, and ``fac_valid`` is high with word 0
+in Q + 5 or R + 11, followed by words 1 to 5 in the next cycles unless a record
+write to the same bank intervenes. The record's place counts as free from the
+second cycle after its word 5 is read.
 
 8.5 Latency and rate
 --------------------
 
-In the unit testbench, with the Gram array idle and a request waiting, the first
-factor word left the slice 183 cycles (C = 2) and 170 cycles (C = 3) after the
-clock edge that took beat 3 into the slice, in Verilator. Of these, 130 cycles
-lie between ``load_valid`` and the first word, which depend on the engine.
-With entries waiting, consecutive subcarriers released their entries exactly
-40 and 27 cycles apart.
+In the unit testbench, with the Gram array idle and a request waiting, the
+first factor word left the slice 183 cycles (C = 2) and 170 cycles (C = 3)
+after the clock edge that took beat 3 into the slice, in Verilator. At both
+values of C the first word left 131 cycles after ``load_valid`` rose. With
+entries waiting, consecutive subcarriers released their entries exactly 40 and
+27 cycles apart.
 
 9 Top level
 ===========
