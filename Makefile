@@ -159,6 +159,10 @@ $(SLICE_BUILD)/floorplan.stamp: $(SLICE_BUILD)/synth.done FORCE
 	  flow/cfe_slice/pins.tcl flow/cfe_slice/macro_place.tcl flow/cfe_slice/pdn.tcl \
 	  flow/cfe_slice/pdn_vias.tcl flow/common/scan_swap.tcl --value "$(SLICE_PERIOD) $(LAYOUT_DONT_USE)"
 
+# The flow's results are emptied here, so every later stage must run again
+# even where its inputs come out the same: their stamps go with them.
+SLICE_LATER_STAGES := global_place place cts global_route route final
+
 $(SLICE_BUILD)/floorplan.done: $(SLICE_BUILD)/floorplan.stamp
 	@$(PYTHON) flow/cfe_slice/floorplan.py --netlist $(SLICE_NETLIST) --lef $(SLICE_LEFS) \
 	  --utilization $(SLICE_UTILIZATION) --aspect $(SLICE_ASPECT) --margin $(SLICE_CORE_MARGIN) \
@@ -166,6 +170,7 @@ $(SLICE_BUILD)/floorplan.done: $(SLICE_BUILD)/floorplan.stamp
 	  --out $(SLICE_FLOORPLAN) --report $(SLICE_BUILD)/floorplan.txt
 	cat $(SLICE_BUILD)/floorplan.txt
 	rm -rf $(SLICE_RESULTS) $(SLICE_REPORTS) $(SLICE_LOGS)
+	rm -f $(addprefix $(SLICE_BUILD)/,$(addsuffix .stamp,$(SLICE_LATER_STAGES)))
 	@$(call slice_orfs_steps,do-yosys do-1_synth do-floorplan,$(SLICE_BUILD)/floorplan.log)
 	touch $@
 
@@ -338,18 +343,21 @@ endif
 
 SLICE_TYPICAL_LIBS := $(TYPICAL_STD_LIBS) $(call macro_libs,$(SLICE_MACROS))
 
-# Each corner's Liberty is written in a session with that corner alone.
-# scan_en stays free, so that the scan ports keep their arcs for the top
-# level's shift mode. The views are written beside the folder and then
-# replace it, since the top level's runs may be reading it.
-$(SLICE_VIEWS)/views.done: $(SLICE_BUILD)/final.done flow/common/write_views.tcl $(SLICE_SDC)
+# Each corner's Liberty is written in a session with that corner alone,
+# from the shift mode's constraints as sign-off applies them. They leave
+# scan_en free, so every path of the slice is timed there, the scan ports'
+# and scan_en's own as well as the functional ones, and one view serves
+# both of the top level's modes. A model's arcs do not depend on the
+# period. The views are written beside the folder and then replace it,
+# since the top level's runs may be reading it.
+$(SLICE_VIEWS)/views.done: $(SLICE_BUILD)/final.done flow/common/write_views.tcl $(SLICE_SDC_SHIFT)
 	rm -rf $(SLICE_VIEWS).new && mkdir -p $(SLICE_VIEWS).new
 	@for corner in slow typical fast; do \
 	  case $$corner in slow) libs='$(SLICE_LIBS)';; typical) libs='$(SLICE_TYPICAL_LIBS)';; fast) libs='$(SLICE_FAST_LIBS)';; esac; \
 	  echo "views of cfe_slice at the $$corner corner"; \
 	  VIEW_LIBS="$$libs" VIEW_CORNER=$$corner VIEW_LEF=$$([[ $$corner == slow ]] && echo 1 || echo 0) \
 	    VIEW_DB=$(SLICE_RESULTS)/6_final.odb VIEW_SPEF=$(abspath $(SLICE_RESULTS)/6_final.spef) \
-	    VIEW_SDC=$(SLICE_SDC) VIEW_DIR=$(SLICE_VIEWS).new CLK_PERIOD_PS=$(SLICE_PERIOD) SCAN_EN_FREE=1 \
+	    VIEW_SDC=$(SLICE_SDC_SHIFT) VIEW_DIR=$(SLICE_VIEWS).new \
 	    $(call layout_script,flow/common/write_views.tcl,$(SLICE_VIEWS).new/views_$$corner.log); \
 	done
 	cp $(SLICE_BUILD)/final.gds $(SLICE_VIEWS).new/cfe_slice.gds

@@ -34,10 +34,11 @@ set_timing_derate -late  -cell_delay 1.10 $sram_cells
 # Test mode
 # ---------------------------------------------------------------------------
 
-# The shift paths are timed in the shift mode, so scan_en is held low here.
-# The flow sets SCAN_EN_FREE to leave scan_en free instead, so that its
-# repairs mend hold on the shift paths as well; scan_en itself then gets
-# ten cycles, as it settles long before the first shift edge.
+# scan_en is held low in this mode, so the shift paths and scan_en's own
+# are timed in the shift mode only. The flow sets SCAN_EN_FREE to leave
+# scan_en free instead, so that its repairs mend hold on the shift paths
+# as well. scan_en then gets ten cycles for setup and its hold check on
+# the launching edge, and the shift mode judges it against its budget.
 if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
     set_multicycle_path -setup 10 -from [get_ports scan_en]
     set_multicycle_path -hold  9  -from [get_ports scan_en]

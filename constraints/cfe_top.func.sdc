@@ -47,8 +47,8 @@ set_timing_derate -late  -cell_delay 1.10 $sram_cells
 # Test mode
 # ---------------------------------------------------------------------------
 
-# Scan shift is timed in the shift mode. Holding scan_en low here keeps the
-# shift paths out of the functional timing.
+# scan_en is held low in this mode, so the shift paths and scan_en's own
+# are timed in the shift mode only.
 set_case_analysis 0 [get_ports scan_en]
 
 # ---------------------------------------------------------------------------

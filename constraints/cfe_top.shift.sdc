@@ -46,8 +46,9 @@ set_timing_derate -late  -cell_delay 1.10 $sram_cells
 # Test mode
 # ---------------------------------------------------------------------------
 
-# Every flop shifts in this mode, so scan_en is held high.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, with the input budget below, so that its change
+# before a capture edge and its hold after it are timed at every test
+# enable. Both inputs of every scan mux are then timed in this mode.
 
 # ---------------------------------------------------------------------------
 # Drivers and loads

@@ -64,7 +64,8 @@ Skew between the pins        at most 10 ps between the clk   as base
                              direction
 Uncertainty in sign-off      30 ps setup, 8 ps hold          as base
 Shift mode                   both 100 MHz, in phase,         as base
-                             scan_en at 1
+                             scan_en switching between
+                             shift and capture cycles
 ===========================  ==============================  ==============================
 
 Every path between ``clk`` and ``axi_clk`` is timed as a synchronous path.
@@ -139,13 +140,17 @@ det_ready                       in      clk       50%     509          493
 s_axi_*                         in/out  axi_clk   50%     1,017        986
 rst_n                           in      clk       50%     509          493
 axi_rst_n                       in      axi_clk   50%     1,017        986
-scan_en, scan_in/out[54:0]      in/out  clk       50%     509          493
+scan_in/out[54:0]               in/out  clk       50%     509          493
 scan_in/out[55]                 in/out  axi_clk   50%     1,017        986
+scan_en                         in      clk       static  held at 0    held at 0
 every port, shift mode          in/out  10 ns     40%     4,000        4,000
 ==============================  ======  ========  ======  ===========  ===========
 
-In the functional mode ``scan_en`` is held at 0, so the scan rows there
-time no path along the chains, and the shift mode's row binds them. Every
+In the functional mode ``scan_en`` must be held at 0, so no path starts at
+it there and the scan rows time no path along the chains. The shift mode's
+row binds the scan ports, ``scan_en`` among them: its change between shift
+and capture cycles must arrive within 4,000 ps of the clock edge, and is
+timed for setup at SS and for hold at SS and FF at every test enable. Every
 input was timed with a ``BUFx4_ASAP7_75t_L`` driving it and every output
 with a 5 fF load. A weaker driver or a larger load takes time from the
 budget. The values of
@@ -291,9 +296,10 @@ rather than the workload's.
 6 Scan
 ======
 
-Scan runs in the shift mode, with ``scan_en`` at 1 and both clock pins at
-100 MHz in phase. In the functional mode ``scan_en`` must be held at 0, as
-the functional constraints assume. No chain mixes clk and axi_clk flops,
+Scan runs in the shift mode, with both clock pins at 100 MHz in phase,
+``scan_en`` at 1 for shift cycles and at 0 for a capture cycle. In the
+functional mode ``scan_en`` must be held at 0, as the functional
+constraints assume. No chain mixes clk and axi_clk flops,
 and clock gates take ``scan_en`` on their test enable. The chains are
 listed below.
 
@@ -368,8 +374,8 @@ File                            Contents
                                 kit has no layout for its SRAMs, so they are empty cells
 ``LEVEL.lef``                   the abstract
 ``LEVEL_slow.lib``,             timing views at SS, TT and FF, each written in a session with that
-``LEVEL_typical.lib``,          corner alone loaded, from the functional constraints without their
-``LEVEL_fast.lib``              driving cells
+``LEVEL_typical.lib``,          corner alone loaded, from the shift mode's constraints without their
+``LEVEL_fast.lib``              driving cells; these leave ``scan_en`` free and time every path
 ``LEVEL.v``, ``LEVEL.spef``     the final netlist and its extracted parasitics
 ``LEVEL.func.sdc``,             the constraints of each mode, standing alone
 ``LEVEL.shift.sdc``

@@ -56,8 +56,9 @@ rst_n         in         core reset, synchronous to clk, active low
 axi_rst_n     in         AXI4-Lite reset, synchronous to axi_clk, active low
 ============  =========  ==========================================================
 
-The modes are ``func`` and ``shift``. In the shift mode both clock ports run at
-100 MHz in phase and ``scan_en`` is 1.
+The modes are ``func`` and ``shift``. In the functional mode ``scan_en`` is held
+at 0. In the shift mode both clock ports run at 100 MHz in phase, and
+``scan_en`` is 1 for shift cycles and 0 for a capture cycle.
 
 2.1 Core reset (rst_n)
 ----------------------
@@ -835,6 +836,7 @@ s_axi_* in and out               50%     axi_clk     1,017        986
 rst_n in                         50%     clk         509          493
 axi_rst_n in                     50%     axi_clk     1,017        986
 every port, shift mode (10 ns)   40%     both        4,000        4,000
+scan_en, functional mode         static  clk         held at 0    held at 0
 ===============================  ======  ==========  ===========  ============
 
 clk and axi_clk reach the block on separate pins. The integration notes bound

@@ -106,19 +106,20 @@ $(ECO_SLICE)/equivalence.done: $(ECO_SLICE)/final.done tools/equivalence.sh tool
 # ---------------------------------------------------------------------------
 
 # The raised top is timed against the raised slice, so its views come from
-# the ECO database, one corner to a session as for the base. Pins and
-# outline are frozen, so the abstract must equal the base's.
+# the ECO database, one corner to a session and from the shift mode's
+# constraints as for the base. Pins and outline are frozen, so the abstract
+# must equal the base's.
 ECO_SLICE_VIEWS := $(ECO_SLICE)/views
 
 $(ECO_SLICE_VIEWS)/views.done: $(ECO_SLICE)/final.done $(SLICE_WORK)/views/views.done flow/common/write_views.tcl \
-  $(SLICE_SDC)
+  $(SLICE_SDC_SHIFT)
 	rm -rf $(ECO_SLICE_VIEWS) && mkdir -p $(ECO_SLICE_VIEWS)
 	@for corner in slow typical fast; do \
 	  case $$corner in slow) libs='$(SLICE_LIBS)';; typical) libs='$(SLICE_TYPICAL_LIBS)';; fast) libs='$(SLICE_FAST_LIBS)';; esac; \
 	  echo "views of the raised cfe_slice at the $$corner corner"; \
 	  VIEW_LIBS="$$libs" VIEW_CORNER=$$corner VIEW_LEF=$$([[ $$corner == slow ]] && echo 1 || echo 0) \
 	    VIEW_DB=$(ECO_SLICE_DB) VIEW_SPEF=$(ECO_SLICE_SPEF) \
-	    VIEW_SDC=$(SLICE_SDC) VIEW_DIR=$(ECO_SLICE_VIEWS) CLK_PERIOD_PS=$(ECO_PERIOD) SCAN_EN_FREE=1 \
+	    VIEW_SDC=$(SLICE_SDC_SHIFT) VIEW_DIR=$(ECO_SLICE_VIEWS) \
 	    $(call layout_script,flow/common/write_views.tcl,$(ECO_SLICE_VIEWS)/views_$$corner.log); \
 	done
 	cmp $(SLICE_WORK)/views/cfe_slice.lef $(ECO_SLICE_VIEWS)/cfe_slice.lef

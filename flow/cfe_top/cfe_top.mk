@@ -61,17 +61,18 @@ SLICE_MACRO_LIBS = $(call macro_libs,fakeregfile_128x64 fakeram7_128x64)
 
 # $(call top_slice_view,CORNER,STD_LIBS,LEF)
 top_slice_view = VIEW_CORNER=$(1) VIEW_LIBS='$(2) $(SLICE_MACRO_LIBS)' VIEW_DB=$(SLICE_RESULTS)/3_place.odb \
-  VIEW_SDC=$(TOP_OWN_VIEWS)/cfe_slice.view.sdc VIEW_RC=$(PLATFORM_RC) CLK_PERIOD_PS=$(SLICE_PERIOD) \
+  VIEW_SDC=$(TOP_OWN_VIEWS)/cfe_slice.view.sdc VIEW_RC=$(PLATFORM_RC) \
   VIEW_LIB=$(TOP_OWN_VIEWS)/cfe_slice_$(1).lib VIEW_LEF=$(3) \
   $(call layout_script,flow/cfe_top/slice_view.tcl,$(TOP_OWN_VIEWS)/view_$(1).log)
 
 # The slice's database is taken as it stands: this never starts the slice
 # flow, which its own targets run, and views already written stand while
-# that flow is rebuilding its database.
+# that flow is rebuilding its database. Like the routed slice's, they come
+# from the shift mode's constraints, which time every path of the slice.
 $(TOP_OWN_VIEWS)/views.done: PNR_THREADS := $(TOP_THREADS)
-$(TOP_OWN_VIEWS)/views.done: $(wildcard $(SLICE_RESULTS)/3_place.odb) flow/cfe_top/slice_view.tcl $(SLICE_SDC)
+$(TOP_OWN_VIEWS)/views.done: $(wildcard $(SLICE_RESULTS)/3_place.odb) flow/cfe_top/slice_view.tcl $(SLICE_SDC_SHIFT)
 	mkdir -p $(TOP_OWN_VIEWS)
-	grep -v set_driving_cell $(SLICE_SDC) >$(TOP_OWN_VIEWS)/cfe_slice.view.sdc
+	grep -v set_driving_cell $(SLICE_SDC_SHIFT) >$(TOP_OWN_VIEWS)/cfe_slice.view.sdc
 	$(call top_slice_view,slow,$(SLOW_STD_LIBS),$(TOP_OWN_VIEWS)/cfe_slice.lef)
 	$(call top_slice_view,typical,$(call std_libs,TT),)
 	$(call top_slice_view,fast,$(FAST_STD_LIBS),)
@@ -144,10 +145,15 @@ $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.done FORCE
 	  flow/cfe_top/pdn.tcl flow/cfe_top/feed_points.py flow/cfe_top/post_floorplan.tcl flow/common/scan_swap.tcl \
 	  --value "$(TOP_PERIOD) $(LAYOUT_DONT_USE)"
 
+# The flow's results are emptied here, so every later stage must run again
+# even where its inputs come out the same: their stamps go with them.
+TOP_LATER_STAGES := global_place place cts global_route route final
+
 $(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/floorplan.stamp
 	$(PYTHON) flow/cfe_top/floorplan.py --slice-lef $(TOP_SLICE_LEF) \
 	  --make $(TOP_BUILD)/floorplan.mk --tcl $(TOP_BUILD)/floorplan_slots.tcl | tee $(TOP_BUILD)/floorplan.txt
 	rm -rf $(TOP_RESULTS) $(TOP_REPORTS) $(TOP_LOGS)
+	rm -f $(addprefix $(TOP_BUILD)/,$(addsuffix .stamp,$(TOP_LATER_STAGES)))
 	$(TOP_ORFS) do-yosys do-1_synth do-floorplan
 	EXPORT_DB=$(TOP_RESULTS)/2_floorplan.odb EXPORT_DEF=$(TOP_BUILD)/floorplan.def \
 	  EXPORT_NETLIST=$(TOP_BUILD)/floorplan.v \

@@ -12,9 +12,10 @@
 # its tree and the scan inputs' hold from the repair, while sign-off holds
 # all 5,300 test enables to the slew limit in both modes and times shift.
 # The first session takes scan_en as free, for the limits and hold. Its
-# setup slack is that of scan_en's own paths (about -2,100 ps against the
-# functional input budget, which shift mode does not use), so it is told
-# not to chase setup. The hold buffers that it adds can lengthen
+# setup slack is that of scan_en's own paths against the functional input
+# budget (about -2,100 ps), which does not apply: scan_en is static in the
+# functional mode and the shift mode times it against 4,000 ps of its
+# 10 ns. The session is therefore told not to chase setup. The hold buffers that it adds can lengthen
 # functional paths: the first top layout on the rebuilt slice (record 019)
 # missed setup by 17.3 ps on a noise RAM address that way. A second
 # session in functional mode therefore repairs setup toward the raised

@@ -144,7 +144,8 @@ handoff_corner_libs = $(HANDOFF_$(1)_$(2)_$(if $(filter slow,$(3)),SLOW,$(if $(f
 
 # The slice's own views are the ones that the top was built and signed
 # off with, so they are taken as they stand. The top's are written here
-# by the same script, one corner a session.
+# by the same script, one corner a session, from the shift mode's
+# constraints, which leave scan_en free and time every path.
 handoff_timing_views = $(if $(HANDOFF_$(1)_$(2)_VIEWS), \
   cp $(addprefix $(HANDOFF_$(1)_$(2)_VIEWS)/,$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib)) \
     $(HANDOFF_$(1)_$(2)_OUT)/, \
@@ -152,7 +153,7 @@ handoff_timing_views = $(if $(HANDOFF_$(1)_$(2)_VIEWS), \
     echo "  timing view at the $(corner) corner"; \
     VIEW_LIBS='$(call handoff_corner_libs,$(1),$(2),$(corner))' VIEW_CORNER=$(corner) \
     VIEW_LEF=$(if $(filter slow,$(corner)),1,0) VIEW_DB=$(HANDOFF_$(1)_$(2)_DB) VIEW_SPEF=$(HANDOFF_$(1)_$(2)_SPEF) \
-    VIEW_SDC=constraints/$(2).func.sdc VIEW_DIR=$(HANDOFF_$(1)_$(2)_WORK) CLK_PERIOD_PS=$(HANDOFF_$(1)_$(2)_PERIOD) \
+    VIEW_SDC=constraints/$(2).shift.sdc VIEW_DIR=$(HANDOFF_$(1)_$(2)_WORK) \
     $(call layout_script,flow/common/write_views.tcl,$(HANDOFF_$(1)_$(2)_WORK)/views_$(corner).log); ) \
   cp $(addprefix $(HANDOFF_$(1)_$(2)_WORK)/,$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib)) \
     $(HANDOFF_$(1)_$(2)_OUT)/)

@@ -252,8 +252,10 @@ slow, typical and fast corner, the final netlist and SPEF, one SDC for each
 mode, and a manifest. The top's GDS is the flow's merge, with the slices
 of the same revision in it. The kit has no layout for its SRAMs, so they
 stay empty cells, as the sign-off command also reads them. Each corner's
-Liberty is written in a session with that corner alone, from the
-functional constraints without their driving cells.
+Liberty is written in a session with that corner alone, from the shift
+mode's constraints without their driving cells. These leave `scan_en`
+free, so every path is timed, and the slice's views that the top is built
+and signed off with are written the same way.
 
 The SDCs are those of `constraints/` with the sign-off helper's clock
 arrivals written as numbers, so they stand alone. Each arrival is the
