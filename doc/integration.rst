@@ -395,13 +395,18 @@ fixes the revision's clock period.
 the hand-off SDC into a new timing session, under a netlist that only
 instantiates the block, with clocks propagated, and times every port at
 each corner in both modes. It then compares the top's port slack with the
-sign-off runs of both revisions. Inputs agree within 10.7 ps (run 033),
-inside the check's 15 ps tolerance, and the mean clock arrivals within
-3.6 ps. Outputs read 35 to 90 ps worse from the views, because sign-off removes
-the pessimism of the clock tree that the launching register shares with
-the port's reference register, and a number in the SDC cannot carry that
-credit. The views therefore err on the safe side at outputs, and the
-check allows them up to 100 ps below sign-off.
+sign-off runs of both revisions. In the functional mode inputs agree
+within 5.6 ps (run 041), inside the check's 15 ps tolerance, and the mean
+clock arrivals within 6.1 ps. Outputs read 38 to 86 ps worse from the
+views, because sign-off removes the pessimism of the clock tree that the
+launching register shares with the port's reference register, and a
+number in the SDC cannot carry that credit. The views therefore err on
+the safe side at outputs, and the check allows them up to 100 ps below
+sign-off. In the shift mode ``scan_en``'s setup reads 8.1 to 24.8 ps
+worse from the views than at sign-off, and the check fails at SS and TT.
+The views carry the flow's extraction, which gives the 850 ps path from
+``scan_en`` to the slices' pins about 25 ps more delay than sign-off's
+own, so they err on the safe side there as well.
 
 The SoC's own timing of these ports should use the hand-off views of the
 revision that it integrates. ``make signoff`` must run before ``make

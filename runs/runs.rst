@@ -70,6 +70,7 @@ Run   Record                        Stage              Period (ps)  WNS (ps)    
 038   038_clean_checkout.rst        sign-off, passed   1,017.25     32.5        0.0        10.1        5         0      3,757       0.00%
 039   039_full_drc_flat_ports.rst   flat timing, drc   986.43       30.2        0.0        10.0        --        0      --          --
 040   040_full_drc_tops.rst         full-die drc       1,017.25     --          --         --          --        0      --          --
+041   041_scan_enable_timing.rst    sign-off, passed   1,017.25     32.5        0.0        10.1        5         0      3,757       0.00%
 ====  ============================  =================  ===========  ==========  =========  ==========  ========  =====  ==========  ========
 
 Global placement ended each placement run at an overflow of 0.10, the
@@ -131,7 +132,10 @@ the full-die DRC check and flat timing with sign-off's SDC in the working
 build; its row gives flat timing of release 1.3's raised revision between
 registers and the judged markers of the full-die DRC of that revision.
 Run 040 ran the full-die DRC check on release 1.2's top and release 1.3's
-base top; its row gives their judged markers.
+base top; its row gives their judged markers. Run 041 timed ``scan_en`` in
+the shift mode and signed off releases 1.2.1 and 1.3.1 with the layouts of
+releases 1.2 and 1.3; its row gives release 1.3.1's base top, and the
+``scan_en`` paths are in its record.
 
 Run 015 is the flat timing check of both levels' routed bases. Its WNS is
 the setup slack between registers at SS and its hold the FF corner's,

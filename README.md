@@ -30,9 +30,11 @@ timing ECO, 1,013.76 MHz.
 Each release is named by its commit and built from a clean checkout of
 that commit. Releases 1.2 and 1.3 share commit 12c3e4d, since release 1.3
 is built from release 1.2's unchanged files and the patch in `eco/`. Run
-038 judged that commit from a clean checkout with `make signoff`. The
-table below lists the releases with the sign-off command's verdicts; the
-sections below give what each one changed.
+038 judged that commit from a clean checkout with `make signoff`.
+Releases 1.2.1 and 1.3.1 share commit 914ef31, which keeps their layouts
+and times `scan_en` in the shift mode. The table below lists the releases
+with the sign-off command's verdicts; the sections below give what each
+one changed.
 
 | Release | Commit | RTL | Base 983.04 MHz | Raised 1,013.76 MHz | How it is built |
 |---|---|---|---|---|---|
@@ -40,6 +42,8 @@ sections below give what each one changed.
 | 1.1 | 9137058 | as 1.0 | slice and top SIGNOFF PASS (run 033) | slice and top SIGNOFF PASS (run 033) | check out 9137058, `make signoff` |
 | 1.2 | 12c3e4d | as 1.0 (`rtl/`) | slice and top SIGNOFF PASS (runs 037, 038) | slice and top not signed off: the frozen check cannot judge a raise that changed nothing (`tool:` rows) | check out 12c3e4d, `make all` builds it first |
 | 1.3 | 12c3e4d | `rtl/` with `eco/head_tag_reset.patch` | top SIGNOFF PASS (runs 037, 038) | top OPEN on the raised slice's verdict; every other item passes, frozen base layers included (runs 037, 038) | check out 12c3e4d, `make signoff` |
+| 1.2.1 | 914ef31 | as 1.2 | slice and top SIGNOFF PASS (run 041) | as 1.2 (`tool:` rows, run 041) | check out 914ef31, `make signoff` |
+| 1.3.1 | 914ef31 | as 1.3 | top SIGNOFF PASS (run 041) | as 1.3 (run 041) | check out 914ef31, `make signoff` |
 
 `rtl/` is release 1.2's RTL, which is release 1.0's. Release 1.3 carries
 `rtl/` with the patch in `eco/` applied to a copy under `build/r13/src`;
@@ -52,6 +56,21 @@ makefile's target came first (found in run 038); from commit ad033c3 on,
 plain `make` is `make all`. At releases 1.0 and 1.1
 plain `make` builds a pre-freeze trial and both revisions respectively, as
 their own READMEs say.
+
+## Releases 1.2.1 and 1.3.1: scan_en timed in the shift mode
+
+Releases 1.2 and 1.3 held `scan_en` at 0 in the functional mode and at 1
+in the shift mode, so no sign-off run timed a path from it. Releases
+1.2.1 and 1.3.1 keep their layouts, netlists and GDS files (release 1.2's
+have the hashes of `eco/release_1_2.sha256`) and leave `scan_en` free in
+the shift mode, with the 40% input budget of every port there, so that
+sign-off judges its change before a capture edge at SS and its hold after
+it at SS and FF at every test enable. In the functional mode the SoC
+holds it at 0. No path failed and nothing was repaired: the worst
+`scan_en` paths have +4,111 ps of setup and +67.2 ps of hold at FF at the
+top, and +5,053 ps and +31.9 ps in the slice (run 041). The slice's views
+for the top and the top's hand-off Liberty are written from the shift
+constraints, which time every path.
 
 ## Release 1.2: spare cells
 
@@ -113,7 +132,7 @@ ports as well.
 - The raised configurations of release 1.2 (`cfe_slice-eco`,
   `cfe_top-eco`) are not signed off: their frozen check and the 4% goal
   that it measures cannot run on a raise that changed nothing (`tool:`
-  rows in `signoff/pending`, run 037; tried again in runs 038 to 040,
+  rows in `signoff/pending`, run 037; tried again in runs 038 to 041,
   with the same stop). Release 1.3's raised configurations are OPEN only on their
   level check, which reads the raised slice's verdict.
 - `make signoff` from a clean checkout of commit 12c3e4d (run 038)
@@ -128,7 +147,11 @@ ports as well.
   SDC, the full-die DRC of every layout and the layout comparisons) ran
   by their own targets in the working build (runs 039 and 040). A whole
   `make signoff` with them, which adds about three hours, has not been
-  run.
+  run. Releases 1.2.1 and 1.3.1 were judged by one whole sign-off run of
+  each configuration and every own check of `make signoff` but the
+  full-die DRC, whose layouts had not changed, each by its own target in a
+  build folder that began empty, not by `make signoff` from a clean
+  checkout (run 041).
 - At commit 12c3e4d plain `make` builds only a file list; `make all` and
   `make signoff` build the releases. Commit ad033c3 makes `all` the
   default goal (run 038).
@@ -154,6 +177,12 @@ ports as well.
   point (specification, section 16.3).
 - Paths into the SRAMs, power and static drop rest on the SRAMs'
   typical-only views, derated by 10% for timing, so they are estimates.
+- `make handoff-check` fails on `scan_en`: the top's hand-off views time
+  its setup in the shift mode 15.5 to 24.8 ps worse than sign-off at SS
+  and TT, over the 15 ps that the check allows an input, because they
+  carry the flow's extraction, which gives the 850 ps path from `scan_en`
+  to the slices about 25 ps more delay than sign-off's own (run 041,
+  `signoff/pending`). The views err on the safe side, with +4,087 ps.
 - The hand-off views time the top's outputs 35 to 90 ps worse than
   sign-off, because a number in the SDC cannot carry sign-off's credit for
   a shared clock tree (runs 028 and 033).
@@ -179,39 +208,39 @@ change after freeze needs a reason from a report, a review or a failing
 test, written in its commit, and is made as an ECO from release 1.2 on.
 
 The table below compares the specification's targets with the measured
-results of run 037, made in the working build of commit 130c8e6, whose
-layouts, netlists and scripts are those of commit 12c3e4d. Run 038, from a
-clean checkout of commit 12c3e4d, gave the same sign-off figures, own
-checks and hand-off comparisons. The flat port figures come from run
-039, and the full-die DRC from runs 039 and 040, in the same build with
-the checks of commits fdf2591 and e5e86b1. Figures marked est. rest on the
-SRAMs' typical-only views: every path into an SRAM, the power and the
-static drop.
+results of run 041, made at commit 914ef31 in a build folder that began
+empty in that session. Its layouts, netlists and GDS files are those of
+commit 12c3e4d, and its sign-off figures equal those of runs 037 and 038
+(the mutants drawn aside), which judged releases 1.2 and 1.3 before
+`scan_en` was timed. The full-die DRC comes from runs 039 and 040, on the
+same layouts. Figures marked est. rest on the SRAMs' typical-only views:
+every path into an SRAM, the power and the static drop.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, sustained workload | 92 M/s at least | 98.3 factorizations per us base, 101.38 raised | 037 (bench `test=workload`) | met |
-| Slice setup / hold, base | 1,017.25 ps | +64.6 ps SS / +8.9 ps FF, paths into SRAMs est. | 037 | signed off |
-| Slice setup / hold, raised | 986.43 ps | +33.8 ps SS / +8.9 ps FF, paths into SRAMs est. | 037 | met; not signed off (frozen check, `tool:`) |
-| Slice ECO changed cells | 4% at most | 0 of 46,471 (`eco/changed_cells.py`) | 034, 037 | met by the own check |
-| Top setup / hold, base, 1.3 | 1,017.25 ps | +32.5 ps SS / +10.1 ps FF (1.2: +36.6 / +10.1), paths into SRAMs est. | 037 | signed off |
-| Top setup / hold, raised, 1.3 | 986.43 ps | +13.3 ps SS / +10.1 ps FF (1.2: +21.1 / +10.1), paths into SRAMs est. | 037 | met; OPEN on the raised slice's level check |
-| Top ECO changed cells | 4% at most | 0 of 26,373 (1.2, own check); 1.3 raised against 1.3 base: 0.00% by the sign-off command | 034, 037 | met |
+| Throughput, sustained workload | 92 M/s at least | 98.3 factorizations per us base, 101.38 raised | 041 (bench `test=workload`) | met |
+| Slice setup / hold, base | 1,017.25 ps | +64.6 ps SS / +8.9 ps FF, paths into SRAMs est. | 041 | signed off |
+| Slice setup / hold, raised | 986.43 ps | +33.8 ps SS / +8.9 ps FF, paths into SRAMs est. | 041 | met; not signed off (frozen check, `tool:`) |
+| Slice ECO changed cells | 4% at most | 0 of 46,471 (`eco/changed_cells.py`) | 034, 041 | met by the own check |
+| Top setup / hold, base, 1.3 | 1,017.25 ps | +32.5 ps SS / +10.1 ps FF (1.2: +36.6 / +10.1), paths into SRAMs est. | 041 | signed off |
+| Top setup / hold, raised, 1.3 | 986.43 ps | +13.3 ps SS / +10.1 ps FF (1.2: +21.1 / +10.1), paths into SRAMs est. | 041 | met; OPEN on the raised slice's level check |
+| Top ECO changed cells | 4% at most | 0 of 26,373 (1.2, own check); 1.3 raised against 1.3 base: 0.00% by the sign-off command | 034, 041 | met |
 | Metal change, release 1.3 | base layers frozen | 0 cells changed, 43 nets rerouted, every other net's wiring held; changed paths +30.8 ps base, +11.3 ps raised (own timing) | 036, 037 | met |
-| Flat timing, both levels | no negative slack | base +61.0 ps SS / +10.0 ps FF between registers; 1.3 raised +30.2 / +10.0; ports from sign-off's SDC: 1.3 raised +10.9 ps SS setup, +16.0 ps FF hold, within 2.5 ps of sign-off | 037, 039 | met |
-| Spare groups | section 16 of the specification | slice 71 groups, top 77; every input tied, every output open, none used by the raise | 035, 037 | met |
-| Slice cells | about 30,000 (60,000 at most) | 37,502 after synthesis, 46,471 placed with 1,420 spares | 037 | over the plan, within the limit |
-| Slice outline | 53% utilization at the start, 17,069 um2 at most | 103.464 x 164.970 um, 17,068.5 um2, 52.9% at the floorplan | 037 | met |
-| Die | near 2.2:1, 101,000 um2 at most | 465.264 x 217.080 um, 2.14:1, 100,999.5 um2 | 037 | met |
-| Channels between slices | 12 um at most | 10.008 um | 037 | met |
-| Scan chains | 1,000 flops at most | slice 12 chains of at most 896 flops; top 56 chains; no spare flop in a chain | 037 | met |
-| Power at the workload, est. | none | slice 74.2 mW base, 75.8 mW raised; top with its slices 370.4 mW base | 037 | estimate |
-| Static drop, slice, est. | 0.95% base, 1.0% share | 0.47% base, 0.48% raised (VSS) | 037 | met |
-| Static drop, top, est. | 1.90% base, 2.0% share | 1.19% base (VSS), own distributed check 1.09% | 037 | met |
+| Flat timing, both levels | no negative slack | base +61.0 ps SS / +10.0 ps FF between registers; 1.3 raised +30.2 / +10.0; ports from sign-off's SDC: 1.3 raised +10.9 ps SS setup, +16.0 ps FF hold, within 2.5 ps of sign-off; shift mode with scan_en +4,081.5 ps SS setup | 041 | met |
+| Spare groups | section 16 of the specification | slice 71 groups, top 77; every input tied, every output open, none used by the raise | 035, 041 | met |
+| Slice cells | about 30,000 (60,000 at most) | 37,502 after synthesis, 46,471 placed with 1,420 spares | 041 | over the plan, within the limit |
+| Slice outline | 53% utilization at the start, 17,069 um2 at most | 103.464 x 164.970 um, 17,068.5 um2, 52.9% at the floorplan | 041 | met |
+| Die | near 2.2:1, 101,000 um2 at most | 465.264 x 217.080 um, 2.14:1, 100,999.5 um2 | 041 | met |
+| Channels between slices | 12 um at most | 10.008 um | 041 | met |
+| Scan chains | 1,000 flops at most | slice 12 chains of at most 896 flops; top 56 chains; no spare flop in a chain | 041 | met |
+| Power at the workload, est. | none | slice 74.2 mW base, 75.8 mW raised; top with its slices 370.4 mW base | 041 | estimate |
+| Static drop, slice, est. | 0.95% base, 1.0% share | 0.47% base, 0.48% raised (VSS) | 041 | met |
+| Static drop, top, est. | 1.90% base, 2.0% share | 1.19% base (VSS), own distributed check 1.09% | 041 | met |
 | DRC, both levels | no marker | sign-off: none in any window drawn, 158 of the slice's 187 windows and 292 of the top's 1,034 at each revision; own full-die check: all 187 windows of the slice and all 1,034 of each top layout, no marker outside the stock rules | 037, 038, 039, 040 | met on sign-off's samples and by the own check |
 | Global route overflow, top | none | 5 tracks in the south strip, none in the north margin or over the slices | 035 | open |
-| Mutants caught | 85% all, 70% control | top 27/30 and 18/20, patched copy the same; slice 28/30 and 16/20 | 037 | met |
-| Hand-off port timing | as signed off | release 1.3: inputs within 11.9 ps; outputs 38 to 86 ps worse from the views; arrivals within 6.1 ps | 037 | passed, outputs pessimistic |
+| Mutants caught | 85% all, 70% control | top 27/30 and 18/20, patched copy the same; slice 28/30 and 17/20 base, 16/20 raised | 041 | met |
+| scan_en, shift mode | 40% of 10 ns; setup at SS, hold at SS and FF | top +4,111 ps SS / +67.2 ps FF; slice +5,053 ps SS / +31.9 ps FF; 11,812 and 22,686 endpoints judged | 041 | signed off |
+| Hand-off port timing | as signed off | release 1.3.1: functional inputs within 5.6 ps; outputs 38 to 86 ps worse from the views; arrivals within 6.1 ps; scan_en's shift setup 15.5 to 24.8 ps worse at SS and TT | 041 | failed on scan_en, views pessimistic |
 
 Every rebuild of release 1.2 from the committed files gave the same
 netlists, DEFs and GDS files (`eco/release_1_2.sha256`). The runs table
@@ -276,7 +305,10 @@ revisions, whose folders `HANDOFF_SIGNOFF_BASE` and
 `cfe_top-r13-eco` for release 1.3, the default). Inputs must agree within 15 ps.
 Outputs may read up to 100 ps worse as well, because sign-off credits the
 clock tree that the launching register shares with the reference register,
-which a number cannot carry. Runs 028, 031 and 033 record the comparison.
+which a number cannot carry. Runs 028, 031, 033 and 041 record the
+comparison. Since run 041 the check fails on `scan_en`'s setup in the
+shift mode, which the views, from the flow's extraction, read up to
+24.8 ps worse than sign-off (open items).
 
 ## Documents
 
