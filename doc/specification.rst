@@ -688,10 +688,10 @@ second cycle after its word 5 is read.
 
 In the unit testbench, with the Gram array idle and a request waiting, the
 first factor word left the slice 183 cycles (C = 2) and 170 cycles (C = 3)
-after the clock edge that took beat 3 into the slice, in Verilator. At both
-values of C the first word left 131 cycles after ``load_valid`` rose. With
-entries waiting, consecutive subcarriers released their entries exactly 40 and
-27 cycles apart.
+after the clock edge that took beat 3 into the slice, in Verilator. Of these,
+the first word leaves 131 cycles after ``load_valid`` rises. With entries
+waiting, consecutive subcarriers released their entries exactly 40 and 27
+cycles apart.
 
 9 Top level
 ===========
