@@ -193,9 +193,12 @@ flow's SPEF in place of sign-off's extraction, the same path read
 4,086.0 ps against 4,111.5, within 2.3 ps of the views. The views are
 written from the flow's extraction, which gives the 850 ps path from the
 port through the top's 16 buffers to the slices' pins about 25 ps more
-delay than sign-off's. They err on the safe side, but the check's
-tolerance is not met, and ``signoff/pending`` lists the miss
-(``handoff_ports``). Every other item passed: functional inputs within
+delay than sign-off's. In a scratch trial the top's SS view of release
+1.3.1's base was written again from sign-off's own SS extraction, and the
+same check read ``scan_en``'s setup as 4,120.2 ps, 8.8 ps over
+sign-off's. The committed views still come from the flow's extraction.
+They err on the safe side, but the check's tolerance is not met, and
+``signoff/pending`` lists the miss (``handoff_ports``). Every other item passed: functional inputs within
 5.6 ps, outputs 38 to 86 ps worse (inside the 100 ps band) and the mean
 clock arrivals within 6.1 ps.
 
