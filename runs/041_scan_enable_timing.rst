@@ -15,8 +15,9 @@ nowhere, although the specification's limits give it the shift mode's
 input budget. Commit 914ef31 leaves ``scan_en`` free in the shift mode of
 both levels, with the 40% input budget of every port in that mode, and
 keeps it at 0 in the functional mode, where the SoC holds it. The
-release builds, sign-off runs and own checks below ran in a build folder
-that began empty on a new machine in this session. Sign-off was the
+release builds, sign-off runs and own checks below ran first in a build
+folder that began empty on a new machine in this session, and then again
+under ``make signoff`` from a clean checkout (`Clean checkout`_). Sign-off was the
 installed command, version 1.6d.
 
 Before
@@ -202,13 +203,24 @@ They err on the safe side, but the check's tolerance is not met, and
 5.6 ps, outputs 38 to 86 ps worse (inside the 100 ps band) and the mean
 clock arrivals within 6.1 ps.
 
+Clean checkout
+--------------
+
+Commit eff8576, which holds commit 914ef31's design files and this
+record's ``runs/signoff.csv``, was cloned into a new folder with an empty
+build folder and the locked limits beside it, and ``make signoff`` ran
+there from 19:11 UTC, with the full-die DRC checks left out of its own
+checks (``SIGNOFF_CHECKS`` given on the command line without
+``drc-full-slice``, ``drc-full-slice-bad`` and ``drc-full-tops``). It took
+2 h 11 min and exited 0. It printed ``release 1.2 rebuilt identical to
+its record: 12 files``, and gave the verdicts of the table above, with
+the record check now run and passed in each (29, 28, 31, 29, 32, 31 and
+31 items passed). Every own check passed, flat timing four times and the
+distributed drop check with the figures above.
+
 Not done
 --------
 
-- ``make signoff`` was not run whole from a clean checkout of commit
-  914ef31. The build folder began empty in this session and ``make all``
-  built both releases from the committed files, but the work tree then
-  still held the uncommitted change that became commit 914ef31.
 - The full-die DRC checks (``drc-full-slice``, ``drc-full-tops``) were not
   run again. Release 1.2's GDS files have the hashes of its record, the
   layouts that runs 039 and 040 checked; release 1.3's tops were made

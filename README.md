@@ -32,7 +32,9 @@ that commit. Releases 1.2 and 1.3 share commit 12c3e4d, since release 1.3
 is built from release 1.2's unchanged files and the patch in `eco/`. Run
 038 judged that commit from a clean checkout with `make signoff`.
 Releases 1.2.1 and 1.3.1 share commit 914ef31, which keeps their layouts
-and times `scan_en` in the shift mode. The table below lists the releases
+and times `scan_en` in the shift mode. Run 041 judged them with `make
+signoff` from a clean checkout of commit eff8576, which adds only its
+record, without the full-die DRC checks. The table below lists the releases
 with the sign-off command's verdicts; the sections below give what each
 one changed.
 
@@ -147,11 +149,10 @@ ports as well.
   SDC, the full-die DRC of every layout and the layout comparisons) ran
   by their own targets in the working build (runs 039 and 040). A whole
   `make signoff` with them, which adds about three hours, has not been
-  run. Releases 1.2.1 and 1.3.1 were judged by one whole sign-off run of
-  each configuration and every own check of `make signoff` but the
-  full-die DRC, whose layouts had not changed, each by its own target in a
-  build folder that began empty, not by `make signoff` from a clean
-  checkout (run 041).
+  run. For releases 1.2.1 and 1.3.1 `make signoff` ran from a clean
+  checkout without the full-die DRC checks, whose layouts had not
+  changed since runs 039 and 040, and exited 0 with the verdicts above
+  (run 041).
 - At commit 12c3e4d plain `make` builds only a file list; `make all` and
   `make signoff` build the releases. Commit ad033c3 makes `all` the
   default goal (run 038).
